@@ -1,0 +1,199 @@
+Jihlava-PSR plan
+================
+
+Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. It takes a message from a 256-bit AXI4-Stream, applies up to 16 field edits, and sends the rewritten message out on a second 256-bit stream. Unknown fields and untouched spans are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. The block is built flat in ASAP7 and signed off at 1.0 GHz at SS (0.63 V, 100 C), with hold also at FF.
+
+What is seen at the ports and registers is specified in the interface document. This document gives the pipeline, the units and their internal interfaces, the memories, clocks and resets, and the floorplan.
+
+Pipeline
+--------
+
+Two slots work as a ping-pong pair. A slot holds one message buffer, one field index set, one patch value memory and one edit table. The front half fills the front slot while the back half drains the back slot. When the front half has finished its message and the back half is idle, the slots swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Unit
+     - Module
+   * - front
+     - ingress and beat FIFO
+     - ``psr_ingress``
+   * - front
+     - two-lane field-header parser with nesting stack
+     - ``psr_parser``
+   * - front
+     - edit capture and patch value write
+     - ``psr_edit_capture``
+   * - front
+     - edit table, one for each slot
+     - ``psr_edit_table``
+   * - front
+     - edit matcher
+     - ``psr_edit_matcher``
+   * - front
+     - sizing pass
+     - ``psr_sizing``
+   * - front
+     - index writer
+     - ``psr_index_writer``
+   * - back
+     - index walk and segment decision
+     - ``psr_emit_walker``
+   * - back
+     - field encoder
+     - ``psr_field_encoder``
+   * - back
+     - byte-aligning emit merger
+     - ``psr_emit_merger``
+   * - control
+     - slot control and memory steering
+     - ``psr_slot_control``
+   * - control
+     - AHB-Lite registers and core-side register file
+     - ``psr_ahb_regs``, ``psr_core_regs``
+   * - control
+     - TAP
+     - ``psr_tap``
+   * - control
+     - March C- sequencer
+     - ``psr_mbist``
+   * - control
+     - root clock gate, enable flop, reset synchronizer
+     - ``psr_clock_island``
+
+Every SRAM sits behind a ``psr_sram_*`` wrapper that holds the BIST mux and comparator, every clock gate behind ``psr_icg`` and every synchronizer behind ``psr_sync``.
+
+Conventions
+~~~~~~~~~~~
+
+Core units take ``clk`` (the gated core clock) and ``rst_n``, a synchronous active-low reset. Valid/ready pairs transfer when both are high at a rising edge. SRAM read data is available in the cycle after the access.
+
+Field index
+-----------
+
+A slot's index holds up to 256 entries in two ``fakeram7_128x64`` banks: entry i is at address i >> 1 of bank i & 1. Entries are in message order (pre-order): a message field comes before its children.
+
+.. list-table:: Index entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[12:0]``
+     - offset
+     - byte offset of the field's first header byte
+   * - ``[16:13]``
+     - header length
+     - tag plus length varint, 1 to 10 bytes
+   * - ``[29:17]``
+     - body length
+     - body bytes after the header
+   * - ``[37:30]``
+     - code
+     - path code, or ``{action[1:0], 2'b00, edit[3:0]}`` once matched
+   * - ``[41:38]``
+     - depth
+     - 0 for top-level fields, up to 8
+   * - ``[49:42]``
+     - parent
+     - index of the enclosing message field, 0 at the top level
+   * - ``[63:50]``
+     - new length
+     - new body length from the sizing pass
+
+Actions are 0 replace, 1 remove, 2 append. An appended field has an entry of its own, written when its parent closes, with offset at the parent's body end, header and body length 0, and depth one below the parent. A descended message field is followed by its children. The back half sees this from the next entry's depth.
+
+Whether an entry is matched is held in the slot's edit table: each applied edit records the index of its entry. The code field repeats the result for debug reads.
+
+Bank port schedule
+~~~~~~~~~~~~~~~~~~
+
+The index writer has one write a cycle to each bank. A new entry goes to bank i & 1. When a message field closes, its full entry is written again with the new length. A write-back and a new entry for the same bank in one cycle conflict: the write-back goes first and the entry stream stalls for one cycle. The back half reads both banks of its own slot, so it reads entries i and i + 1 in one cycle, and never meets the front half.
+
+Edit table
+----------
+
+Each slot has its own edit table of 16 entries in registers. Edit capture writes the front slot's table, the matcher marks applied edits, and the back half reads the back slot's table.
+
+.. list-table:: Edit table entry
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - op, path length, wire type, field number, value length, parent ordinal, field ordinal
+     - 2, 4, 3, 16, 12, 8, 8
+   * - path codes 0 to 8
+     - 72
+   * - value start row in the patch value memory
+     - 6
+   * - superseded (a higher edit addresses the same field)
+     - 1
+   * - applied, applied entry index
+     - 1, 8
+
+Values are written in 32-byte rows, four edit words to a row, so the patch value memory needs no write mask. Edit k's value starts at the row after the last row of edit k - 1.
+
+Front half interfaces
+---------------------
+
+The parser sends one event a cycle to the edit units on a valid/ready stream. An event is a field, a close or an end.
+
+.. list-table:: Parser event
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``kind``
+     - 2
+     - 0 field, 1 close (the innermost open message ends), 2 end of message
+   * - ``offset``
+     - 13
+     - field: first header byte
+   * - ``header_length``, ``tag_length``
+     - 4, 3
+     - field: header bytes, and the tag's share of them
+   * - ``body_length``
+     - 13
+     - field: body bytes
+   * - ``depth``
+     - 4
+     - field: depth of the field
+   * - ``path_code``, ``known``
+     - 8, 1
+     - field: schema address when known
+   * - ``descend``
+     - 1
+     - field: a message field whose children follow
+   * - ``error``, ``message_length``
+     - 1, 14
+     - end: the message is flagged, and its length in bytes
+
+A close comes for every descended field, after its last child, in nesting order. At the end of a flagged message, earlier events of that message are discarded by the edit units, which then write no index.
+
+The edit units tell the slot control when the front slot is complete (``front_done``), with the message length, type, error flag and entry count.
+
+Back half interfaces
+--------------------
+
+The back half starts on ``back_start`` with the back slot's message length, type, error flag, entry count and edit table. It reads the slot's buffer, both index banks and patch value memory, drives ``m_axis_*``, and pulses ``back_done`` after the last beat is taken.
+
+For each entry in order, the walker decides:
+
+- a leaf that is not matched: copy ``[offset, offset + header + body)``,
+- a descended message whose new length equals its body length: copy its header,
+- a descended message whose length changed: copy its tag and encode the new length,
+- a replaced or appended field: encode the tag and length from the edit table and send the value from the patch value memory, then skip the field's children,
+- a removed field: send nothing and skip its children.
+
+Adjacent copies merge into one span. A flagged message is one copy of ``[0, min(length, 8192))``.
+
+Cycle budget
+------------
+
+The target is one 4 KB message with 128 fields and 16 edits every 400 cycles. The worst such message is string-heavy, since a length-delimited field costs two parser cycles (the schema lookup) and a scalar one.
+
+- Front half: ingest takes 128 beats, parsing at most 256 cycles, and an edit packet with 2 KB of values 288 words on the 64-bit stream. Matching and sizing trail the parser, so the front half is about 300 cycles.
+- Back half: 128 output beats plus about one cycle for each segment boundary, at most about 100 for 16 edits and their changed ancestors, so about 230 cycles.
+- Root gate wake-up adds up to 3 cycles after idle. The interval is the longer half plus the swap, about 310 cycles, which leaves over 20% margin.

@@ -1,0 +1,73 @@
+kind = "block"
+kit = "asap7"
+cells = 96000                      # twice the planned 48,000
+
+[limits]
+ir_drop_pct = 2.4                  # 3% at 1.25 times peak; static drop is linear in current
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# MACRO POWER AT ONE ACCESS A CYCLE
+[power]
+workload = "test=peak"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.5
+
+# CLOCKS
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func", "mbist"]
+period_ns = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "mbist"]
+period_ns = 40.0
+uncertainty_ns = [0.010, 1.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "edit_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.100]
+output_ns = [0.0, 1.100]
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_message_interval_cycles"
+max = 400
