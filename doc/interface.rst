@@ -418,7 +418,7 @@ The captured value of IR is 0b0001. BIST_STATUS is captured in Capture-DR from v
 Memory BIST
 -----------
 
-A BIST request waits until both slots are empty, and from the request on both ready outputs stay low. BIST then runs March C- on all 11 macros at once, on the core clock, with all-zero and all-one data backgrounds, and ends with done set and busy clear. The run takes 10 x 256 + 16 core cycles. A macro passes when it saw no miscompare. BIST overwrites the schema table, so its end clears ``CONTROL.run``, and software reloads the table before setting ``run`` again. A BIST request during BIST is ignored.
+A BIST request reaches the core within 8 core cycles of the TAP's Update-DR. From then on no new message and no new edit packet is taken: a ready output stays high only to finish a message or packet whose first word was already taken, or to take the edit packet of a message already taken, or the message of a packet already taken. BIST waits until both slots are empty, so that no message is lost, and then runs March C- on all 11 macros at once, on the core clock, with all-zero and all-one data backgrounds, and ends with done set and busy clear. The run takes at most 10 x 256 + 16 core cycles. STATUS.busy and the TAP's busy bit are high while a request is pending or BIST runs, and the results clear when the request is taken. A macro passes when it saw no miscompare. BIST overwrites the schema table, so its end clears ``CONTROL.run``, and software reloads the table before setting ``run`` again. A BIST request during BIST is ignored.
 
 Clocks and power
 ----------------
@@ -459,7 +459,7 @@ Where requests meet
    * - AHB access to a core register during core reset
      - ERROR response, no effect.
    * - BIST request during traffic
-     - Readies fall at once, slots drain, then BIST runs.
+     - Messages and packets already started are finished, nothing new is taken, the slots drain, then BIST runs.
    * - BIST request from the TAP and ``CONTROL.run`` write in one window
      - Order is free. Software reads STATUS after BIST and sets ``run`` again.
    * - Two edits on one field

@@ -197,3 +197,42 @@ The target is one 4 KB message with 128 fields and 16 edits every 400 cycles. Th
 - Front half: ingest takes 128 beats, parsing at most 256 cycles, and an edit packet with 2 KB of values 288 words on the 64-bit stream. Matching and sizing trail the parser, so the front half is about 300 cycles.
 - Back half: 128 output beats plus about one cycle for each segment boundary, at most about 100 for 16 edits and their changed ancestors, so about 230 cycles.
 - Root gate wake-up adds up to 3 cycles after idle. The interval is the longer half plus the swap, about 310 cycles, which leaves over 20% margin.
+
+Slot control
+------------
+
+``front_slot`` names the slot that the front half fills. The front slot is free until ingress takes the first beat of a message. The edit packet of that message is captured into the front slot's edit table whenever it arrives, before, with or after the message, and a packet for the next message waits until the swap. When the edit path reports ``front_done`` and the back half is idle, slot control pulses ``swap``: the front slot's message length, type, error flag and entry count are latched for the back half, ``front_slot`` flips, and ``back_start`` follows in the next cycle. The memories of each slot are steered by its role, to the front units' write ports or to the back half's read ports. The schema table's port goes first to a core-register access from AHB-Lite and then to the parser, and BIST overrides every port while it runs.
+
+Clocks, resets and modes
+------------------------
+
+The three clocks are mutually asynchronous. Every crossing goes through a ``psr_sync`` two-flop synchronizer, and multi-bit values cross as data held stable under a synchronized four-phase request and acknowledge.
+
+- The ungated island on ``clk_core`` holds the reset synchronizer, the enable flop of the root gate, the input-valid watch and the ready outputs. The root gate (``psr_icg``) sits beside the clock port and drives the whole core tree.
+- ``rst_core_n`` is synchronized on both edges, so its assertion reaches no flop or gate enable in the middle of a cycle. The synchronizer output first drops the ready outputs (reset pending), and the core reset follows one cycle later, so no word is taken at the edge where the core enters reset.
+- The enable flop resets to on and stays on while reset is pending or asserted, and the core units give no local clock gate an enable that is low in reset, so every synchronously reset flop sees clock edges during reset.
+- ``hresetn`` is a synchronous reset of the ``hclk`` side. The AHB-Lite master releases it on ``hclk``, so a transfer in the first cycle after release is served.
+- The TAP controller, its instruction register and the BIST request flop use an asynchronous reset on ``trst_n`` and stay off the scan chains.
+- In ``test_mode`` the core reset comes straight from ``rst_core_n``, so the tester controls it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+     - Timed
+   * - func
+     - ``clk_core`` 1.0 ns, ``hclk`` 2.5 ns, ``tck`` 40 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+     - function, crossings, port budgets
+   * - shift
+     - all three clock ports at 10 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+     - scan shift and lockup latches
+   * - mbist
+     - as func
+     - ``test_mode`` 0, BIST mux select 1
+     - BIST paths into every macro at 1 GHz
+
+The minimum reset lengths in the interface document cover the two synchronizer stages, the reset-pending stage, the enable flop and the gate latch, and the deepest reset pipeline, with margin: 16 core cycles for ``rst_core_n``.

@@ -1,0 +1,123 @@
+{
+  "top": "jihlava_psr",
+  "files": [
+    "rtl/jihlava_psr.sv",
+    "rtl/psr_ahb_regs.sv",
+    "rtl/psr_clock_island.sv",
+    "rtl/psr_core_regs.sv",
+    "rtl/psr_edit_capture.sv",
+    "rtl/psr_edit_matcher.sv",
+    "rtl/psr_edit_path.sv",
+    "rtl/psr_edit_table.sv",
+    "rtl/psr_emit.sv",
+    "rtl/psr_emit_merger.sv",
+    "rtl/psr_emit_rotator.sv",
+    "rtl/psr_emit_skid.sv",
+    "rtl/psr_emit_walker.sv",
+    "rtl/psr_field_encoder.sv",
+    "rtl/psr_icg.sv",
+    "rtl/psr_index_writer.sv",
+    "rtl/psr_ingest.sv",
+    "rtl/psr_ingress.sv",
+    "rtl/psr_mbist.sv",
+    "rtl/psr_memory_steer.sv",
+    "rtl/psr_parser.sv",
+    "rtl/psr_parser_events.sv",
+    "rtl/psr_parser_lane.sv",
+    "rtl/psr_parser_select.sv",
+    "rtl/psr_sizing.sv",
+    "rtl/psr_slot_control.sv",
+    "rtl/psr_sram_128x64.sv",
+    "rtl/psr_sram_256x128.sv",
+    "rtl/psr_sram_256x32.sv",
+    "rtl/psr_sram_64x256.sv",
+    "rtl/psr_sync.sv",
+    "rtl/psr_tap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "jihlava_psr_tb",
+    "files": [
+      "tb/psr_tb_ahb_master.sv",
+      "tb/psr_tb_stream_source.sv",
+      "tb/psr_tb_stream_sink.sv",
+      "tb/psr_tb_tap_master.sv",
+      "tb/jihlava_psr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=peak",
+      "+test=idle",
+      "+test=wake",
+      "+test=edits",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=ahb",
+      "+test=mbist",
+      "+test=mbist_fail"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/psr_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_message_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,119 @@
+Jihlava-PSR design review
+=========================
+
+The plan was reviewed against the requirements before design work, and reviewed again after the specification was drafted, by working concrete cases through it step by step. Each row is a fault that a failing case showed, with its severity, the fix that the plan and the specification adopted, and the bench run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With the root gate stopped and the beat FIFO empty, ``s_axis_tready`` stayed high from a gated flop. A beat offered at wake was taken on the first two edges before ingress saw a clock, so two beats were lost, and edit words the same way.
+     - Both readies are driven from the ungated island and are high only while the gated clock runs and the core is out of reset. The gate stays open while any input valid is high, and the wake-up of up to 3 cycles is in the cycle budget.
+     - ``+test=wake`` (message and packet offered in each of the first cycles after idle), ``+test=idle``
+   * - R2
+     - serious
+     - At power-up the enable flop reset to off, so the gated tree saw no edge during reset and the logic behind it kept its random state. ``s_axis_tready``, ``edit_ready`` and ``m_axis_tvalid`` were unknown after reset, and a local gate with a low enable had the same fault.
+     - The enable flop resets to on and stays on in reset, and every local gate is enabled in reset. The 16-cycle minimum of ``rst_core_n`` covers the synchronizer, the enable latency and the deepest reset pipeline.
+     - Four-state Icarus run, ``+test=resets``, and every run on the netlists from random and all-ones starts
+   * - R3
+     - serious
+     - With ``trst_n`` low and ``tck`` stopped, a synchronously reset TAP kept a random instruction and BIST request, and could start BIST over live traffic.
+     - The TAP controller, the instruction register and the BIST request flop reset asynchronously on ``trst_n`` and stay off the scan chains.
+     - ``+test=resets`` (``trst_n`` pulsed with ``tck`` stopped, then the TAP state read)
+   * - R4
+     - serious
+     - ``hresetn`` passed a two-stage synchronizer. A NONSEQ write in the first ``hclk`` cycle after release had its address phase taken while the slave was still in reset, and the write was lost.
+     - ``hresetn`` is a synchronous reset of the ``hclk`` side, timed with the AHB-Lite budget.
+     - ``+test=ahb``, ``+test=resets`` (write and read in the first ``hclk`` cycle after release)
+   * - R5
+     - serious
+     - One edit table served both slots and the index entry had no room for the match result. The back half of message N read an edit after the packet of message N+1 had overwritten it, and encoded the wrong value and length.
+     - Each slot has its own edit table. The matcher's action and edit number replace the path code in the index entry.
+     - ``+test=edits`` (identical messages back to back with different packets, each packet before, with or after its message)
+   * - R6
+     - serious
+     - The schema was read at {type, field number bits 3:0}, so fields 1 and 17 of one type shared an entry and one of them never matched. The entry could not hold the upper field number bits, so field 2\ :sup:`20` + 1 matched field 1.
+     - Each type owns ``2**size_log2`` entries from its base in the shared table, with a link for colliding numbers. The entry holds the full 16-bit field number, and larger numbers are unknown.
+     - ``+test=edits`` (a type with fields 1 to 20, sparse numbers on a link chain in a region that wraps past address 255, unknown fields 25, 41 and 65537 beside field 1)
+   * - R7
+     - serious
+     - The path code named a (type, field) pair. In ``Request { Timestamp created = 1; Timestamp updated = 2; }`` a replace of ``updated.seconds`` also rewrote ``created.seconds``, and an edit of every element of a repeated parent grew a message to 18,054 bytes, past the 14-bit length.
+     - An edit names the full chain of path codes with ordinals, so it addresses at most one field, and growth stays below 16 KB.
+     - ``+test=edits`` (``created`` and ``updated`` edited alone, an 8 KB message grown to a new length over 8191 bytes)
+   * - R8
+     - serious
+     - A message nested eight deep has fields at depths 0 to 8, but depth had 3 bits and the stack 8 entries. A field that ends at byte 8192 needs a 14-bit end offset.
+     - Depth has 4 bits, the stack has 8 levels and a top-level end, sizing has 9 accumulators, and end offsets have 14 bits.
+     - ``+test=malformed`` (an 8192-byte message 8 deep whose last field ends at byte 8192 passes, a ninth level is flagged), ``+test=edits`` and ``+test=peak`` (edits at depth 8)
+   * - R9
+     - serious
+     - With a serial front half, 128 strings of 32 bytes took 256 parser cycles and then a 150-cycle walk, 406 cycles against 400. 2 KB of values took 288 edit words before the walk could start.
+     - The matcher and sizing trail the parser as soon as the descriptors are in, and descriptors come before values in the packet.
+     - ``+test=sustained`` (``FIGURE message_interval_cycles``, goal at most 400)
+   * - R10
+     - minor
+     - ``fakeram7_64x256`` has no write mask, so writing each 64-bit edit word would clear the rest of its row.
+     - Four edit words are collected and written as one 256-bit row.
+     - ``+test=edits`` (values of every length from 0 to 128 bytes)
+   * - R11
+     - minor
+     - The deck allows at most 2 um of width on M8 and M9, so a wide strap fails DRC.
+     - Each bump lands on several straps of 2 um or less.
+     - ``signoff`` drc
+   * - R12
+     - minor
+     - Padded length prefixes, which some writers emit, overflowed the 3-bit header length, and a rewritten header could not find its tag length.
+     - Header length has 4 bits. A rewritten header is encoded minimally from the descriptor, and an untouched header is copied as it stands.
+     - ``+test=edits`` (padded tags and lengths up to a 10-byte header, untouched and on a parent whose length changes)
+   * - R13
+     - minor
+     - A BIST start during traffic overwrote both slots while the back half was sending, and left the schema table overwritten.
+     - BIST waits until both slots are empty and holds both readies low from the request. Its end clears ``CONTROL.run``, so software reloads the schema before traffic.
+     - ``+test=mbist`` (request with a message in flight, traffic after the reload)
+   * - R14
+     - minor
+     - A 17th edit, more than 2 KB of values or a missing packet had no outcome. Wire types 6 and 7, field number 0 and over-long varints were not listed, and groups were rejected although unknown groups must be copied.
+     - The specification lists every malformed case: the message is flagged, its input is sent unchanged and no edit applies. A message waits for its packet. Groups are indexed as one span and followed with a depth counter.
+     - ``+test=malformed`` (one message for each case, each followed by a good message with an edit, and a legal group)
+   * - R15
+     - minor
+     - An ordinal edit on a packed repeated field could not match, because packed elements are not indexed.
+     - An edit on a packed field addresses the whole field.
+     - ``+test=edits`` (packed field replaced whole, cleared and appended)
+   * - S1
+     - serious
+     - A set of an absent field under a repeated parent could not be placed. With ``a[0] = {c}`` and ``a[1] = {b = 5}``, one ordinal over ``a.b`` cannot say which ``a`` gets the new ``b``.
+     - Two ordinals: the parent ordinal counts occurrences of the parent's path in message order, and the field ordinal counts the field inside that parent occurrence.
+     - ``+test=edits`` (``a.b`` set with parent ordinal 0 appends into ``a[0]``, with parent ordinal 1 replaces ``b`` in ``a[1]``)
+   * - S2
+     - serious
+     - Asynchronous assertion of ``rst_core_n`` reached synchronously reset flops and clock gate enables in the middle of a cycle, and a registered ready could take a beat at the reset edge.
+     - Both edges of ``rst_core_n`` are synchronized on the ungated core clock, and the readies fall one cycle before the core reset takes effect.
+     - ``+test=resets`` (core reset in mid-traffic, messages in flight resent), four-state Icarus run
+   * - S3
+     - serious
+     - Overlapping edits had no defined result, for example two edits on one field, or an edit inside a message that another edit replaces.
+     - On one field the higher edit number wins. An edit that rewrites or removes a message cancels every edit below it, appends included.
+     - ``+test=edits`` (two edits on one field with replace, clear and set in different orders, replaced and removed messages with edits below them)
+   * - S4
+     - serious
+     - Packing short segments into full beats broke the 8-cycle copy limit. With alternating 2-byte copied and encoded segments, a copied byte waited until 32 bytes had gathered.
+     - The emit merger sends a partial beat before ``tlast`` rather than hold a copied byte past the limit, and ``m_axis_tkeep`` stays contiguous from byte 0.
+     - ``+test=edits`` checks the bytes, ``tkeep`` and boundaries of alternating 2-byte segments. The 8-cycle limit itself cannot be seen at the ports, and no run checks it yet.
+   * - S5
+     - serious
+     - A modulo by the type's size did not fit the parser loop of decode, schema lookup and next offset at 1 GHz.
+     - The size is a power of two, so the lookup is ``base + (f & mask)``, and a colliding field is reached through the entry's link at one extra parser cycle each.
+     - ``+test=edits`` (link chains of up to four entries, misses at the end of a chain)
+   * - S6
+     - minor
+     - The 4-bit header length wrapped for padded headers, since a 6-byte tag with a 5-byte length makes 11 bytes.
+     - Tag and length varints longer than 5 bytes are malformed, so a header is at most 10 bytes.
+     - ``+test=malformed`` (6-byte tag and 6-byte length flagged), ``+test=edits`` (10-byte header passes)

@@ -1,0 +1,1370 @@
+module jihlava_psr_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID_ADDRESS            = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS        = 12'h004;
+  localparam logic [11:0] CONTROL_ADDRESS       = 12'h008;
+  localparam logic [11:0] BIST_PASS_ADDRESS     = 12'h00c;
+  localparam logic [11:0] BIST_FAIL_ADDRESS     = 12'h010;
+  localparam logic [11:0] MESSAGE_COUNT_ADDRESS = 12'h014;
+  localparam logic [11:0] ERROR_COUNT_ADDRESS   = 12'h018;
+  localparam logic [11:0] EDIT_COUNT_ADDRESS    = 12'h01c;
+  localparam logic [11:0] TYPE_ADDRESS          = 12'h040;
+  localparam logic [11:0] SCHEMA_ADDRESS        = 12'h400;
+  localparam logic [31:0] ID_VALUE              = 32'h5053_5201;
+
+  localparam int STATUS_IN_RESET = 0;
+  localparam int STATUS_IDLE     = 1;
+  localparam int STATUS_BUSY     = 2;
+  localparam int STATUS_DONE     = 3;
+  localparam int STATUS_FAIL     = 4;
+  localparam int STATUS_RUN      = 5;
+
+  // TAP
+  localparam logic [3:0]  IR_IDCODE      = 4'h1;
+  localparam logic [3:0]  IR_BIST_START  = 4'h8;
+  localparam logic [3:0]  IR_BIST_STATUS = 4'h9;
+  localparam logic [3:0]  IR_BYPASS      = 4'hf;
+  localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h0505_2001;
+  localparam logic [10:0] ALL_MACROS     = 11'h7ff;
+
+  // RESETS AND BIST
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int HCLK_RESET_CYCLES = 2;
+  localparam realtime TRST_LENGTH = 20ns;
+  localparam int BIST_CYCLES = 10 * 256 + 16;
+  localparam int READY_FALL_EDGES = 6;    // rst_core_n edges before the readies must be low
+  localparam int IDLE_CYCLES = 3000;
+
+  // Tasks change inputs this long after the clock edge, because the simulator runs their
+  // non-blocking assignments as blocking ones, which would race the design's flops.
+  localparam realtime HOLD = 100ps;
+
+  // CLOCKS
+  real period_ns = 1.0;
+  realtime core_half = 0.5ns;
+  // hclk runs 0.08% slow, so that its edges sweep every phase of clk_core during a run.
+  realtime hclk_half = 1.251ns;
+  logic clk_core = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    core_half = period_ns * 1ns / 2.0;
+    forever #(core_half) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.7ns;
+    forever begin
+      hclk = 1'b1;
+      #(hclk_half);
+      hclk = 1'b0;
+      #(hclk_half);
+    end
+  end
+
+  // PORTS
+  logic         rst_core_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         trst_n = 1'b0;
+
+  logic [295:0] input_payload;
+  logic [255:0] s_axis_tdata;
+  logic [31:0]  s_axis_tkeep;
+  logic [3:0]   s_axis_tuser;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+
+  logic [295:0] edit_payload;
+  logic [63:0]  edit_data;
+  logic         edit_last;
+  logic         edit_valid;
+  logic         edit_ready;
+
+  logic [255:0] m_axis_tdata;
+  logic [31:0]  m_axis_tkeep;
+  logic [4:0]   m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic         tck;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  assign s_axis_tdata = input_payload[255:0];
+  assign s_axis_tkeep = input_payload[287:256];
+  assign s_axis_tuser = input_payload[291:288];
+  assign s_axis_tlast = input_payload[292];
+  assign edit_data = edit_payload[63:0];
+  assign edit_last = edit_payload[64];
+
+  // DESIGN
+  jihlava_psr dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .edit_data     (edit_data),
+    .edit_last     (edit_last),
+    .edit_valid    (edit_valid),
+    .edit_ready    (edit_ready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .trst_n        (trst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // DRIVERS AND CHECKERS
+  logic core_armed = 1'b0;
+
+  psr_tb_stream_source input_source (
+    .clk     (clk_core),
+    .ready   (s_axis_tready),
+    .valid   (s_axis_tvalid),
+    .payload (input_payload)
+  );
+
+  psr_tb_stream_source edit_source (
+    .clk     (clk_core),
+    .ready   (edit_ready),
+    .valid   (edit_valid),
+    .payload (edit_payload)
+  );
+
+  psr_tb_stream_sink output_sink (
+    .clk        (clk_core),
+    .armed      (core_armed),
+    .core_reset (!rst_core_n),
+    .tdata      (m_axis_tdata),
+    .tkeep      (m_axis_tkeep),
+    .tuser      (m_axis_tuser),
+    .tlast      (m_axis_tlast),
+    .tvalid     (m_axis_tvalid),
+    .tready     (m_axis_tready)
+  );
+
+  psr_tb_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  psr_tb_tap_master tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  // FAILURES
+  int errors = 0;
+  string test = "";
+  string case_name = "";
+  string phase = "reset";
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (at %0t)", phase, message, $realtime);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + input_source.errors + edit_source.errors + output_sink.errors + ahb.errors;
+  endfunction
+
+  bit finished = 0;
+
+  // The calling process runs on to its next delay after $finish, so a second call is dropped.
+  task automatic finish();
+    int total = total_errors();
+    if (finished)
+      return;
+    finished = 1;
+    $display("%0d output bytes checked in %0d messages", output_sink.bytes_checked, output_sink.messages_checked);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", total, test);
+    $finish;
+  endtask
+
+  // CORE-SIDE CHECKS
+  longint core_cycle = 0;
+  int core_low_edges = 0;
+  longint watchdog_cycles = 120000;
+  bit input_forbidden = 1;      // s_axis_tready must be low: CONTROL.run is known clear
+  bit edit_forbidden = 0;       // edit_ready must be low: a BIST request is known
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (!rst_core_n) begin
+      if (core_low_edges < 1000)
+        core_low_edges++;
+    end else begin
+      core_low_edges = 0;
+    end
+    if (core_low_edges >= READY_FALL_EDGES)
+      core_armed <= 1'b1;
+
+    if (core_armed) begin
+      if (core_low_edges >= READY_FALL_EDGES) begin
+        assert (!s_axis_tready) else fail("s_axis_tready high while the core is in reset");
+        assert (!edit_ready) else fail("edit_ready high while the core is in reset");
+        assert (!m_axis_tvalid) else fail("m_axis_tvalid high while the core is in reset");
+      end
+      assert (!(input_forbidden && s_axis_tready))
+        else fail("s_axis_tready high while CONTROL.run is clear or BIST is requested");
+      assert (!(edit_forbidden && edit_ready))
+        else fail("edit_ready high while BIST is requested or running");
+    end
+
+    if (core_cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d core cycles: input beat %0d of %0d, edit word %0d of %0d, output message %0d of %0d",
+                     core_cycle, input_source.offer_index, input_source.word_count,
+                     edit_source.offer_index, edit_source.word_count,
+                     output_sink.messages_done, output_sink.message_count));
+      finish();
+    end
+    if (total_errors() >= 20) begin
+      $display("BENCH FAIL: stopping after %0d errors", total_errors());
+      finish();
+    end
+  end
+
+  // CASE FILES
+  logic [31:0] meta [8];
+  logic [31:0] schema [256];
+  logic [31:0] types [16];
+  logic [31:0] counts [4];
+  int message_total = 0;
+  int spare_type = 15;
+  bit spare_type_free = 0;
+
+  task automatic load_case();
+    string folder = {"tests/cases/", case_name, "/"};
+    bit used [16];
+
+    foreach (meta[i]) meta[i] = '1;
+    foreach (schema[i]) schema[i] = '1;
+    foreach (types[i]) types[i] = '1;
+    foreach (counts[i]) counts[i] = '1;
+    $readmemh({folder, "meta.hex"}, meta);
+    $readmemh({folder, "schema.hex"}, schema);
+    $readmemh({folder, "types.hex"}, types);
+    $readmemh({folder, "counts.hex"}, counts);
+
+    if (meta[4] != 32'd256 || meta[5] != '0 || meta[6] != '0 || meta[7] != '0) begin
+      fail($sformatf("%smeta.hex is missing or malformed", folder));
+      finish();
+      return;
+    end
+    foreach (schema[i])
+      if (schema[i] == '1) begin
+        fail($sformatf("%sschema.hex is missing or short", folder));
+        finish();
+        return;
+      end
+    foreach (types[i])
+      if (types[i] == '1) begin
+        fail($sformatf("%stypes.hex is missing or short", folder));
+        finish();
+        return;
+      end
+    if (counts[3] != '0) begin
+      fail($sformatf("%scounts.hex is missing or malformed", folder));
+      finish();
+      return;
+    end
+
+    input_source.name = "input stream";
+    edit_source.name = "edit stream";
+    input_source.load({folder, "beats.hex"}, int'(meta[0]), 292);
+    edit_source.load({folder, "edits.hex"}, int'(meta[1]), 64);
+    output_sink.load({folder, "expect.hex"}, int'(meta[2]));
+    message_total = int'(meta[3]);
+    if (input_source.packet_count != message_total || edit_source.packet_count != message_total
+        || output_sink.message_count != message_total) begin
+      fail($sformatf("%s: %0d messages in meta.hex, %0d in beats.hex, %0d edit packets, %0d in expect.hex",
+                     folder, message_total, input_source.packet_count, edit_source.packet_count,
+                     output_sink.message_count));
+      finish();
+      return;
+    end
+    if (total_errors() != 0) begin
+      finish();
+      return;
+    end
+
+    // A message type that no message of the case uses takes the probe writes.
+    foreach (used[t]) used[t] = 0;
+    for (int m = 0; m < message_total; m++)
+      used[input_source.words[input_source.packet_start[m]][291:288]] = 1;
+    for (int t = 15; t >= 0; t--)
+      if (!used[t]) begin
+        spare_type = t;
+        spare_type_free = 1;
+        break;
+      end
+  endtask
+
+  function automatic logic [3:0] message_type(input int message);
+    return input_source.words[input_source.packet_start[message]][291:288];
+  endfunction
+
+  // AHB-LITE ACCESS
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value);
+    ahb.push(1'b1, address, value);
+    ahb.run();
+    if (ahb.aborted || ahb.op_error[0])
+      fail($sformatf("write of %h to %h did not complete with OKAY", value, address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] value);
+    ahb.push(1'b0, address, '0);
+    ahb.run();
+    value = ahb.op_rdata[0];
+    if (ahb.aborted || ahb.op_error[0])
+      fail($sformatf("read of %h did not complete with OKAY", address));
+  endtask
+
+  task automatic ahb_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size,
+                                  input string what);
+    ahb.push(write, address, 32'h0000_0fff, size);
+    ahb.run();
+    if (!ahb.op_error[0])
+      fail($sformatf("%s at %h got OKAY, expected ERROR", what, address));
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    ahb_read(STATUS_ADDRESS, value);
+  endtask
+
+  // STATUS lags the core by a few hclk cycles, so a bit is polled until it settles.
+  task automatic wait_status(input int position, input bit level, input int polls, input string what);
+    logic [31:0] value;
+    for (int i = 0; i < polls; i++) begin
+      read_status(value);
+      if (value[position] == level)
+        return;
+    end
+    fail($sformatf("STATUS[%0d] did not reach %0d: %s", position, level, what));
+  endtask
+
+  task automatic wait_core_ready();
+    repeat (8) @(posedge clk_core);
+    wait_status(STATUS_IN_RESET, 1'b0, 100, "core reset does not end");
+  endtask
+
+  task automatic load_schema();
+    for (int a = 0; a < 256; a++)
+      ahb.push(1'b1, SCHEMA_ADDRESS + 12'(4 * a), schema[a]);
+    ahb.run();
+    for (int a = 0; a < 256; a++)
+      if (ahb.op_error[a])
+        fail($sformatf("schema write %0d got ERROR", a));
+  endtask
+
+  task automatic load_types();
+    for (int t = 0; t < 16; t++)
+      ahb.push(1'b1, TYPE_ADDRESS + 12'(4 * t), types[t]);
+    ahb.run();
+    for (int t = 0; t < 16; t++)
+      if (ahb.op_error[t])
+        fail($sformatf("TYPE_%0d write got ERROR", t));
+  endtask
+
+  // The input ready may rise as soon as run is written, and may take a few cycles to fall.
+  task automatic write_control(input logic [11:0] address, input logic [31:0] value);
+    if (value[0])
+      input_forbidden = 0;
+    ahb_write(address, value);
+    if (!value[0]) begin
+      repeat (8) @(negedge clk_core);
+      input_forbidden = 1;
+    end
+  endtask
+
+  task automatic set_run();
+    write_control(CONTROL_ADDRESS, 32'h1);
+    ahb_check(CONTROL_ADDRESS, 32'h1, 32'h1, "CONTROL after run is set");
+  endtask
+
+  task automatic load_registers();
+    phase = "schema load";
+    load_schema();
+    load_types();
+    set_run();
+  endtask
+
+  task automatic check_counters(input int messages, input int flagged, input int edits, input bit with_edits);
+    ahb_check(MESSAGE_COUNT_ADDRESS, messages, '1, "MESSAGE_COUNT");
+    ahb_check(ERROR_COUNT_ADDRESS, flagged, '1, "ERROR_COUNT");
+    if (with_edits)
+      ahb_check(EDIT_COUNT_ADDRESS, edits, '1, "EDIT_COUNT");
+  endtask
+
+  task automatic check_case_counters();
+    check_counters(int'(counts[0]), int'(counts[1]), int'(counts[2]), 1);
+  endtask
+
+  // RESETS
+  // Parallel branches are forked with join_none and joined on flags, because a blocking
+  // join fails to compile in the simulator when its functions are split.
+  bit side_done = 0;
+
+  task automatic bring_up();
+    phase = "power-on reset";
+    fork
+      begin
+        repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+        #(HOLD);
+        hresetn = 1'b1;
+      end
+      begin
+        #(TRST_LENGTH);
+        trst_n = 1'b1;
+      end
+    join_none
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    #(HOLD);
+    rst_core_n = 1'b1;
+    while (!(hresetn && trst_n))
+      @(negedge clk_core);
+    wait_core_ready();
+    ahb_check(ID_ADDRESS, ID_VALUE, '1, "ID");
+    tap.steps(1'b0, 1);
+  endtask
+
+  // Stops both sources and moves them, and the output check, back to the given message.
+  task automatic rewind_traffic(input int message);
+    @(negedge clk_core);
+    input_source.abort = 1;
+    edit_source.abort = 1;
+    @(negedge clk_core);
+    input_source.rewind(message);
+    edit_source.rewind(message);
+    output_sink.restart(message);
+    input_source.abort = 0;
+    edit_source.abort = 0;
+  endtask
+
+  // Pulses rst_core_n from the next rising clk_core edge. With restart at or above zero the
+  // traffic starts again from that message, at -1 from the first message not yet sent out,
+  // and at -2 it is left alone. Both sources offer again before the reset ends.
+  int rewind_target = 0;
+
+  task automatic pulse_core_reset(input int cycles, input int restart, output int restarted);
+    restarted = -1;
+    @(posedge clk_core);
+    #(HOLD);
+    rst_core_n = 1'b0;
+    for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
+      @(posedge clk_core);
+      if (edge_count == 8) begin
+        input_forbidden = 1;
+        if (restart != -2) begin
+          restarted = (restart >= 0) ? restart : output_sink.messages_done;
+          rewind_target = restarted;
+          fork
+            begin
+              rewind_traffic(rewind_target);
+              input_source.release_all();
+              edit_source.release_all();
+            end
+          join_none
+        end
+      end
+    end
+    #(HOLD);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_hresetn();
+    @(posedge hclk);
+    #(HOLD);
+    hresetn = 1'b0;
+    repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+    #(HOLD);
+    hresetn = 1'b1;
+  endtask
+
+  // TRAFFIC
+  task automatic wait_traffic_done();
+    while (!(output_sink.all_done() && input_source.all_taken() && edit_source.all_taken()))
+      @(negedge clk_core);
+    repeat (64) @(negedge clk_core);
+  endtask
+
+  task automatic run_free_traffic();
+    input_source.release_all();
+    edit_source.release_all();
+    wait_traffic_done();
+  endtask
+
+  task automatic wait_messages_out(input int count);
+    while (output_sink.messages_done < count)
+      @(negedge clk_core);
+  endtask
+
+  task automatic restart_traffic();
+    rewind_traffic(0);
+    input_source.release_all();
+    edit_source.release_all();
+  endtask
+
+  task automatic check_idle_status(input bit run);
+    logic [31:0] value;
+    repeat (20) @(posedge clk_core);
+    read_status(value);
+    if (value[STATUS_IN_RESET] || !value[STATUS_IDLE] || value[STATUS_RUN] != run)
+      fail($sformatf("STATUS %h after traffic, expected core idle and run %0d", value, run));
+  endtask
+
+  // BIST
+  task automatic bist_request();
+    logic [3:0] captured;
+    logic [31:0] unused;
+    tap.shift_ir(IR_BIST_START, captured);
+    tap.shift_dr(1, 32'h1, unused);
+    repeat (10) @(negedge clk_core);
+    input_forbidden = 1;
+    edit_forbidden = 1;
+  endtask
+
+  // Polls BIST_STATUS on the TAP until a run has been seen busy and then done.
+  task automatic bist_wait_tap(output logic [23:0] status);
+    bit seen_busy = 0;
+    logic [3:0] captured;
+    logic [31:0] value;
+    longint limit = core_cycle + 200000;
+    tap.shift_ir(IR_BIST_STATUS, captured);
+    forever begin
+      tap.shift_dr(24, '0, value);
+      status = value[23:0];
+      if (status[23])
+        seen_busy = 1;
+      if (seen_busy && status[22] && !status[23])
+        return;
+      if (core_cycle > limit) begin
+        fail($sformatf("BIST does not finish, BIST_STATUS %h", status));
+        return;
+      end
+    end
+  endtask
+
+  // Measures BIST on STATUS.busy, and checks that busy does not rise again afterwards.
+  bit bist_busy_seen = 0;
+
+  task automatic bist_watch_ahb(output longint busy_cycles);
+    logic [31:0] value;
+    longint rise = 0;
+    longint limit = core_cycle + 200000;
+    busy_cycles = 0;
+    do begin
+      read_status(value);
+      if (core_cycle > limit) begin
+        fail("STATUS.busy never rises after the BIST request");
+        return;
+      end
+    end while (!value[STATUS_BUSY]);
+    rise = core_cycle;
+    bist_busy_seen = 1;
+    do begin
+      read_status(value);
+      if (edit_forbidden && core_cycle > rise + BIST_CYCLES * 3 / 4)
+        edit_forbidden = 0;
+      if (core_cycle > limit) begin
+        fail("STATUS.busy never falls");
+        return;
+      end
+    end while (value[STATUS_BUSY]);
+    busy_cycles = core_cycle - rise;
+    $display("BIST busy for %0d core cycles, seen from %0.1f ns", busy_cycles, rise * period_ns);
+    edit_forbidden = 0;
+    if (!value[STATUS_DONE])
+      fail($sformatf("STATUS %h after BIST, done is clear", value));
+    while (core_cycle < rise + busy_cycles + 300) begin
+      read_status(value);
+      if (value[STATUS_BUSY]) begin
+        fail("BIST runs again after its end");
+        return;
+      end
+    end
+  endtask
+
+  longint watched_busy_cycles = 0;
+
+  task automatic start_bist_watch();
+    side_done = 0;
+    fork
+      begin
+        bist_watch_ahb(watched_busy_cycles);
+        side_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic join_bist_watch(output longint busy_cycles);
+    while (!side_done)
+      @(negedge clk_core);
+    busy_cycles = watched_busy_cycles;
+  endtask
+
+  task automatic check_bist_duration(input longint busy_cycles);
+    if (busy_cycles < BIST_CYCLES * 96 / 100 || busy_cycles > BIST_CYCLES * 104 / 100)
+      fail($sformatf("BIST busy for %0d core cycles, expected %0d", busy_cycles, BIST_CYCLES));
+  endtask
+
+  task automatic check_bist_results(input logic [23:0] status, input logic [10:0] failing);
+    logic [31:0] value;
+    if (status[10:0] != (ALL_MACROS & ~failing) || status[21:11] != failing || !status[22] || status[23])
+      fail($sformatf("TAP BIST_STATUS %h, expected pass %h fail %h done", status, ALL_MACROS & ~failing, failing));
+    ahb_check(BIST_PASS_ADDRESS, {21'h0, ALL_MACROS & ~failing}, '1, "BIST_PASS");
+    ahb_check(BIST_FAIL_ADDRESS, {21'h0, failing}, '1, "BIST_FAIL");
+    read_status(value);
+    if (value[STATUS_BUSY] || !value[STATUS_DONE] || value[STATUS_FAIL] != (failing != '0) || value[STATUS_RUN])
+      fail($sformatf("STATUS %h after BIST", value));
+    ahb_check(CONTROL_ADDRESS, 32'h0, 32'h1, "CONTROL.run after BIST");
+  endtask
+
+  task automatic check_idcode(input string what);
+    logic [31:0] value;
+    tap.shift_dr(32, '0, value);
+    if (value != IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE %h, expected %h", what, value, IDCODE_VALUE));
+  endtask
+
+  // TESTS
+  task automatic test_traffic();
+    load_registers();
+    phase = "traffic";
+    run_free_traffic();
+    check_case_counters();
+    check_idle_status(1);
+  endtask
+
+  task automatic test_sustained();
+    int last = message_total - 1;
+    int first;
+    real end_interval;
+    real start_interval;
+    load_registers();
+    phase = "sustained traffic";
+    run_free_traffic();
+
+    // The first messages fill the pipeline and are left out of the interval.
+    first = (message_total >= 4) ? 1 : 0;
+    if (last - first < 1) begin
+      fail("too few messages to measure an interval");
+    end else begin
+      end_interval = real'(output_sink.end_cycle[last] - output_sink.end_cycle[first]) / real'(last - first);
+      start_interval = real'(output_sink.start_cycle[last] - output_sink.start_cycle[first]) / real'(last - first);
+      $display("message interval %0.1f core cycles between ends, %0.1f between starts", end_interval, start_interval);
+      $display("FIGURE message_interval_cycles %0d", int'($ceil(end_interval)));
+      $display("FIGURE steady_start_ns %0.1f", output_sink.end_time[first] / 1ns);
+      $display("FIGURE steady_end_ns %0.1f", output_sink.end_time[last] / 1ns);
+    end
+    check_case_counters();
+    check_idle_status(1);
+  endtask
+
+  task automatic test_peak();
+    test_traffic();
+    $display("FIGURE peak_start_ns %0.1f", input_source.first_take_time[0] / 1ns);
+    $display("FIGURE peak_end_ns %0.1f", output_sink.end_time[message_total - 1] / 1ns);
+  endtask
+
+  task automatic test_backpressure();
+    input_source.gap_percent = 30;
+    input_source.gap_longest = 6;
+    input_source.junk_when_idle = 1;
+    edit_source.gap_percent = 30;
+    edit_source.gap_longest = 6;
+    edit_source.junk_when_idle = 1;
+    output_sink.ready_percent = 60;
+    output_sink.stall_per_mille = 20;
+    output_sink.stall_longest = 80;
+    test_traffic();
+  endtask
+
+  // Packets come before, with and after their messages in turn.
+  task automatic test_edits();
+    load_registers();
+    phase = "edit ordering";
+    for (int m = 0; m < message_total; m++) begin
+      case (m % 3)
+        0: begin
+          edit_source.release_through(m);
+          while (edit_source.packets_taken <= m)
+            @(negedge clk_core);
+          input_source.release_through(m);
+        end
+        1: begin
+          edit_source.release_through(m);
+          input_source.release_through(m);
+        end
+        default: begin
+          input_source.release_through(m);
+          while (input_source.offer_index <= input_source.packet_start[m])
+            @(negedge clk_core);
+          repeat (64) @(negedge clk_core);
+          edit_source.release_through(m);
+        end
+      endcase
+    end
+    wait_traffic_done();
+    check_case_counters();
+    check_idle_status(1);
+  endtask
+
+  task automatic test_idle();
+    int half = (message_total + 1) / 2;
+    realtime idle_start;
+    realtime idle_end;
+    logic [31:0] value;
+    load_registers();
+    phase = "traffic before idle";
+    input_source.release_through(half - 1);
+    edit_source.release_through(half - 1);
+    wait_messages_out(half);
+
+    phase = "idle";
+    repeat (100) @(negedge clk_core);
+    read_status(value);
+    if (!value[STATUS_IDLE])
+      fail($sformatf("STATUS %h with no message queued, expected core idle", value));
+    repeat (20) @(negedge clk_core);
+    idle_start = $realtime;
+    repeat (IDLE_CYCLES) @(negedge clk_core);
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start / 1ns);
+    $display("FIGURE idle_end_ns %0.1f", idle_end / 1ns);
+
+    phase = "traffic after idle";
+    run_free_traffic();
+    check_case_counters();
+    check_idle_status(1);
+  endtask
+
+  // Each message and its packet start after an idle gap of a few cycles, so that they
+  // meet the root gate while it stops, while it is stopped and while it wakes.
+  task automatic test_wake();
+    int gaps [12] = '{50, 0, 1, 2, 3, 4, 5, 6, 8, 10, 13, 20};
+    int skews [12] = '{0, 1, -1, 2, -2, 3, -3, 0, 1, -1, 2, -2};
+    int skew;
+    logic [3:0] kind;
+    load_registers();
+    phase = "wake";
+    for (int m = 0; m < message_total; m++) begin
+      wait_messages_out(m);
+      if (m % 4 == 3) begin
+        repeat (60) @(negedge clk_core);
+        kind = message_type(m);
+        ahb_check(TYPE_ADDRESS + 12'(4 * kind), types[kind], '1, "TYPE register read from idle");
+      end
+      repeat (gaps[m % 12]) @(negedge clk_core);
+      skew = skews[m % 12];
+      if (skew >= 0) begin
+        input_source.release_through(m);
+        repeat (skew) @(negedge clk_core);
+        edit_source.release_through(m);
+      end else begin
+        edit_source.release_through(m);
+        repeat (-skew) @(negedge clk_core);
+        input_source.release_through(m);
+      end
+    end
+    wait_traffic_done();
+    check_case_counters();
+    check_idle_status(1);
+  endtask
+
+  task automatic test_ahb();
+    logic [11:0] unmapped [8] = '{12'h020, 12'h03c, 12'h080, 12'h200, 12'h3fc, 12'h800, 12'habc, 12'hffc};
+    logic [11:0] read_only [7] = '{ID_ADDRESS, STATUS_ADDRESS, BIST_PASS_ADDRESS, BIST_FAIL_ADDRESS,
+                                   MESSAGE_COUNT_ADDRESS, ERROR_COUNT_ADDRESS, EDIT_COUNT_ADDRESS};
+    int restarted;
+
+    // RESET VALUES
+    phase = "register reset values";
+    ahb_check(ID_ADDRESS, ID_VALUE, '1, "ID");
+    wait_status(STATUS_IDLE, 1'b1, 20, "core idle after reset");
+    ahb_check(STATUS_ADDRESS, 32'h2, 32'h3f, "STATUS");
+    ahb_check(CONTROL_ADDRESS, 32'h0, 32'h1, "CONTROL");
+    ahb_check(BIST_PASS_ADDRESS, 32'h0, 32'h7ff, "BIST_PASS");
+    ahb_check(BIST_FAIL_ADDRESS, 32'h0, 32'h7ff, "BIST_FAIL");
+    ahb_check(MESSAGE_COUNT_ADDRESS, 32'h0, '1, "MESSAGE_COUNT");
+    ahb_check(ERROR_COUNT_ADDRESS, 32'h0, '1, "ERROR_COUNT");
+    ahb_check(EDIT_COUNT_ADDRESS, 32'h0, '1, "EDIT_COUNT");
+    for (int t = 0; t < 16; t++)
+      ahb_check(TYPE_ADDRESS + 12'(4 * t), 32'h0, 32'hfff, $sformatf("TYPE_%0d", t));
+
+    // MAP
+    phase = "register map";
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], '1);
+      ahb_check(unmapped[i], 32'h0, '1, "unmapped address");
+    end
+    // Writes to read-only registers may get either response, and must change nothing.
+    foreach (read_only[i]) begin
+      ahb.push(1'b1, read_only[i], 32'h0000_07ff);
+      ahb.run();
+    end
+    ahb_check(ID_ADDRESS, ID_VALUE, '1, "ID after a write");
+    ahb_check(BIST_PASS_ADDRESS, 32'h0, 32'h7ff, "BIST_PASS after a write");
+    ahb_check(BIST_FAIL_ADDRESS, 32'h0, 32'h7ff, "BIST_FAIL after a write");
+    ahb_check(MESSAGE_COUNT_ADDRESS, 32'h0, '1, "MESSAGE_COUNT after a write");
+    ahb_check(ERROR_COUNT_ADDRESS, 32'h0, '1, "ERROR_COUNT after a write");
+    ahb_check(EDIT_COUNT_ADDRESS, 32'h0, '1, "EDIT_COUNT after a write");
+    ahb_check(CONTROL_ADDRESS, 32'h0, 32'h1, "CONTROL after writes elsewhere");
+    for (int t = 0; t < 16; t++)
+      ahb_check(TYPE_ADDRESS + 12'(4 * t), 32'h0, 32'hfff, "TYPE after writes elsewhere");
+
+    // Address bits 1 and 0 are ignored.
+    ahb_check(ID_ADDRESS | 12'h3, ID_VALUE, '1, "ID at offset 3");
+    write_control(CONTROL_ADDRESS | 12'h2, 32'h1);
+    ahb_check(CONTROL_ADDRESS, 32'h1, 32'h1, "CONTROL written at offset 2");
+    write_control(CONTROL_ADDRESS | 12'h1, 32'h0);
+    ahb_check(CONTROL_ADDRESS | 12'h3, 32'h0, 32'h1, "CONTROL written at offset 1");
+
+    // ERROR RESPONSES
+    phase = "transfer size";
+    ahb_expect_error(1'b1, CONTROL_ADDRESS, 3'd0, "byte write");
+    ahb_expect_error(1'b1, CONTROL_ADDRESS, 3'd1, "halfword write");
+    ahb_expect_error(1'b1, CONTROL_ADDRESS, 3'd3, "doubleword write");
+    ahb_expect_error(1'b0, ID_ADDRESS, 3'd1, "halfword read");
+    ahb_expect_error(1'b0, TYPE_ADDRESS, 3'd0, "byte read");
+    ahb_expect_error(1'b1, TYPE_ADDRESS + 12'h8, 3'd4, "wide write");
+    ahb_check(CONTROL_ADDRESS, 32'h0, 32'h1, "CONTROL after sized writes");
+    ahb_check(TYPE_ADDRESS + 12'h8, 32'h0, 32'hfff, "TYPE_2 after a wide write");
+
+    // PIPELINED TRANSFERS
+    phase = "pipelined transfers";
+    for (int t = 0; t < 16; t++)
+      ahb.push(1'b1, TYPE_ADDRESS + 12'(4 * t), 32'((t * 37) & 8'hff) | 32'((t % 9) << 8));
+    for (int t = 0; t < 16; t++)
+      ahb.push(1'b0, TYPE_ADDRESS + 12'(4 * t), '0);
+    ahb.run();
+    for (int t = 0; t < 16; t++)
+      if (ahb.op_error[t] || ahb.op_error[16 + t]
+          || (ahb.op_rdata[16 + t] & 32'hfff) != (32'((t * 37) & 8'hff) | 32'((t % 9) << 8)))
+        fail($sformatf("TYPE_%0d reads %h after a pipelined write", t, ahb.op_rdata[16 + t]));
+
+    // Transfers to another slave with wait states sit between transfers to this one.
+    ahb.other_waits = 3;
+    ahb.push(1'b1, CONTROL_ADDRESS, 32'h1, 3'd2, 1'b1);
+    ahb.push(1'b0, CONTROL_ADDRESS, '0);
+    ahb.push(1'b0, ID_ADDRESS, '0, 3'd2, 1'b1);
+    ahb.push(1'b1, TYPE_ADDRESS + 12'h14, 32'h0000_0155);
+    ahb.push(1'b0, TYPE_ADDRESS + 12'h14, '0);
+    ahb.push(1'b1, TYPE_ADDRESS + 12'h14, 32'h0000_02aa);
+    ahb.push(1'b1, CONTROL_ADDRESS, 32'h1, 3'd2, 1'b0, 1'b1);
+    ahb.push(1'b0, TYPE_ADDRESS + 12'h14, '0);
+    ahb.push(1'b0, CONTROL_ADDRESS, '0);
+    ahb.run();
+    if (ahb.op_error[1] || ahb.op_rdata[1][0] != 1'b0)
+      fail($sformatf("CONTROL reads %h after a write to another slave", ahb.op_rdata[1]));
+    if (ahb.op_error[4] || ahb.op_rdata[4][11:0] != 12'h155)
+      fail($sformatf("TYPE_5 reads %h, expected 155", ahb.op_rdata[4]));
+    if (ahb.op_error[7] || ahb.op_rdata[7][11:0] != 12'h2aa)
+      fail($sformatf("TYPE_5 reads %h after back-to-back writes, expected 2aa", ahb.op_rdata[7]));
+    if (ahb.op_error[8] || ahb.op_rdata[8][0] != 1'b0)
+      fail($sformatf("CONTROL reads %h after an IDLE transfer", ahb.op_rdata[8]));
+
+    // FIRST CYCLE AFTER HRESETN
+    phase = "first cycle after hresetn";
+    pulse_hresetn();
+    ahb.push(1'b1, TYPE_ADDRESS + 12'h4, 32'h0000_0321);
+    ahb.push(1'b0, TYPE_ADDRESS + 12'h4, '0);
+    ahb.run(1);
+    if (ahb.op_error[0] || ahb.op_error[1] || ahb.op_rdata[1][11:0] != 12'h321)
+      fail($sformatf("write in the first cycle after hresetn lost, TYPE_1 reads %h", ahb.op_rdata[1]));
+    pulse_hresetn();
+    ahb.push(1'b0, ID_ADDRESS, '0);
+    ahb.run(1);
+    if (ahb.op_error[0] || ahb.op_rdata[0] != ID_VALUE)
+      fail($sformatf("read in the first cycle after hresetn gives %h", ahb.op_rdata[0]));
+    ahb_check(TYPE_ADDRESS + 12'h14, 32'h2aa, 32'hfff, "TYPE_5 after hresetn");
+
+    // CORE-REGISTER ACCESS DURING CORE RESET
+    phase = "access during core reset";
+    @(posedge clk_core);
+    #(HOLD);
+    rst_core_n = 1'b0;
+    repeat (40) @(posedge clk_core);
+    wait_status(STATUS_IN_RESET, 1'b1, 50, "core reset not shown");
+    ahb_expect_error(1'b0, CONTROL_ADDRESS, 3'd2, "CONTROL read in core reset");
+    ahb_expect_error(1'b1, TYPE_ADDRESS + 12'h10, 3'd2, "TYPE_4 write in core reset");
+    ahb_expect_error(1'b0, SCHEMA_ADDRESS + 12'h10, 3'd2, "schema read in core reset");
+    ahb_expect_error(1'b0, MESSAGE_COUNT_ADDRESS, 3'd2, "MESSAGE_COUNT read in core reset");
+    ahb_check(ID_ADDRESS, ID_VALUE, '1, "ID in core reset");
+    @(posedge clk_core);
+    #(HOLD);
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    for (int t = 0; t < 16; t++)
+      ahb_check(TYPE_ADDRESS + 12'(4 * t), 32'h0, 32'hfff, $sformatf("TYPE_%0d after core reset", t));
+    ahb_check(CONTROL_ADDRESS, 32'h0, 32'h1, "CONTROL after core reset");
+
+    // SCHEMA
+    phase = "schema load";
+    load_schema();
+    for (int a = 0; a < 256; a++)
+      ahb.push(1'b0, SCHEMA_ADDRESS + 12'(4 * a), '0);
+    ahb.run();
+    for (int a = 0; a < 256; a++)
+      if (ahb.op_error[a] || ahb.op_rdata[a] != schema[a])
+        fail($sformatf("SCHEMA_%0d reads %h, expected %h", a, ahb.op_rdata[a], schema[a]));
+    load_types();
+    for (int t = 0; t < 16; t++)
+      ahb_check(TYPE_ADDRESS + 12'(4 * t), types[t], 32'hfff, $sformatf("TYPE_%0d", t));
+
+    // The schema table keeps its content through a core reset, while TYPE is cleared.
+    phase = "schema through core reset";
+    pulse_core_reset(CORE_RESET_CYCLES, -2, restarted);
+    wait_core_ready();
+    for (int a = 0; a < 256; a++)
+      ahb.push(1'b0, SCHEMA_ADDRESS + 12'(4 * a), '0);
+    ahb.run();
+    for (int a = 0; a < 256; a++)
+      if (ahb.op_error[a] || ahb.op_rdata[a] != schema[a])
+        fail($sformatf("SCHEMA_%0d reads %h after core reset, expected %h", a, ahb.op_rdata[a], schema[a]));
+    ahb_check(TYPE_ADDRESS + 12'(4 * message_type(0)), 32'h0, 32'hfff, "TYPE after core reset");
+    load_types();
+    set_run();
+    wait_status(STATUS_RUN, 1'b1, 10, "STATUS.run after CONTROL.run is set");
+
+    // Schema writes of unchanged entries, and schema reads, meet parser lookups.
+    phase = "schema access during traffic";
+    side_done = 0;
+    fork
+      begin
+        run_free_traffic();
+        side_done = 1;
+      end
+    join_none
+    begin
+      int entry = 0;
+      while (!side_done) begin
+          ahb.push(1'b1, SCHEMA_ADDRESS + 12'(4 * entry), schema[entry]);
+          ahb.push(1'b0, SCHEMA_ADDRESS + 12'(4 * ((entry * 7 + 3) % 256)), '0);
+          ahb.run();
+          if (ahb.op_error[0] || ahb.op_error[1] || ahb.op_rdata[1] != schema[(entry * 7 + 3) % 256])
+            fail($sformatf("schema access during traffic: SCHEMA_%0d reads %h", (entry * 7 + 3) % 256,
+                           ahb.op_rdata[1]));
+          entry = (entry + 1) % 256;
+      end
+    end
+    check_case_counters();
+    check_idle_status(1);
+  endtask
+
+  task automatic test_resets();
+    int restarted;
+    int messages = message_total;
+    logic [31:0] spare_value;
+    logic [11:0] spare_address = TYPE_ADDRESS + 12'(4 * spare_type);
+    logic [3:0] captured;
+
+    load_registers();
+
+    // CORE RESET ALONE
+    phase = "rst_core_n alone in traffic";
+    input_source.release_all();
+    edit_source.release_all();
+    wait_messages_out((messages + 2) / 3);
+    while (input_source.offer_index == input_source.packet_start[input_source.offer_packet]
+           && !input_source.all_taken())
+      @(negedge clk_core);
+    pulse_core_reset(CORE_RESET_CYCLES, -1, restarted);
+    $display("core reset with %0d messages sent, sending again from message %0d", restarted, restarted);
+    wait_core_ready();
+    check_counters(0, 0, 0, 1);
+    ahb_check(CONTROL_ADDRESS, 32'h0, 32'h1, "CONTROL after core reset");
+    for (int t = 0; t < 16; t++)
+      ahb_check(TYPE_ADDRESS + 12'(4 * t), 32'h0, 32'hfff, $sformatf("TYPE_%0d after core reset", t));
+    for (int a = 0; a < 256; a += 17)
+      ahb_check(SCHEMA_ADDRESS + 12'(4 * a), schema[a], '1, $sformatf("SCHEMA_%0d after core reset", a));
+    load_types();
+    set_run();
+    wait_traffic_done();
+    check_counters(messages - restarted, output_sink.errors_from(restarted), 0, 0);
+
+    // AHB-LITE RESET ALONE
+    phase = "hresetn alone in traffic";
+    restart_traffic();
+    wait_messages_out(1);
+    ahb.push(1'b0, TYPE_ADDRESS + 12'(4 * message_type(0)), '0);
+    fork
+      ahb.run();
+    join_none
+    repeat (2) @(posedge hclk);
+    pulse_hresetn();
+    spare_value = spare_type_free ? 32'h0000_0a5c : types[spare_type];
+    ahb.push(1'b1, spare_address, spare_value);
+    ahb.push(1'b0, spare_address, '0);
+    ahb.run(1);
+    if (ahb.op_error[0] || ahb.op_error[1] || ahb.op_rdata[1][11:0] != spare_value[11:0])
+      fail($sformatf("write in the first cycle after hresetn lost, TYPE_%0d reads %h", spare_type, ahb.op_rdata[1]));
+    ahb_write(spare_address, types[spare_type]);
+    ahb_check(CONTROL_ADDRESS, 32'h1, 32'h1, "CONTROL after hresetn");
+
+    // TAP RESET ALONE, TCK STOPPED
+    phase = "trst_n alone with tck stopped";
+    tap.shift_ir(IR_BYPASS, captured);
+    tap.park_in_pause_dr();
+    tap.stop_clock();
+    #5ns;
+    trst_n = 1'b0;
+    #(TRST_LENGTH);
+    trst_n = 1'b1;
+    #5ns;
+    tap.start_clock();
+    tap.steps(1'b0, 1);
+    check_idcode("data register after trst_n");
+    tap.shift_ir(IR_IDCODE, captured);
+    if (captured != IR_CAPTURE)
+      fail($sformatf("IR captures %b, expected %b", captured, IR_CAPTURE));
+    wait_traffic_done();
+    check_counters(2 * messages - restarted, output_sink.errors_from(restarted) + output_sink.errors_from(0), 0, 0);
+
+    // ALL RESETS TOGETHER
+    phase = "all resets together";
+    restart_traffic();
+    wait_messages_out(1);
+    side_done = 0;
+    fork
+      begin
+        @(posedge clk_core);
+        #(HOLD);
+        hresetn = 1'b0;
+        trst_n = 1'b0;
+        repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+        #(HOLD);
+        hresetn = 1'b1;
+        ahb.push(1'b0, ID_ADDRESS, '0);
+        ahb.run(1);
+        if (ahb.op_error[0] || ahb.op_rdata[0] != ID_VALUE)
+          fail($sformatf("read in the first cycle after hresetn gives %h", ahb.op_rdata[0]));
+        side_done = 1;
+      end
+      begin
+        @(posedge clk_core);
+        #(HOLD);
+        #(TRST_LENGTH);
+        trst_n = 1'b1;
+      end
+    join_none
+    pulse_core_reset(CORE_RESET_CYCLES, 0, restarted);
+    while (!(side_done && trst_n))
+      @(negedge clk_core);
+    wait_core_ready();
+    tap.steps(1'b0, 1);
+    check_idcode("data register after all resets");
+    load_types();
+    set_run();
+    wait_traffic_done();
+    check_case_counters();
+    check_idle_status(1);
+
+    // RESETS IN EACH CYCLE OF A CORE-REGISTER ACCESS
+    phase = "hresetn during a core-register access";
+    for (int delay = 0; delay < 10; delay++) begin
+      ahb.push(1'b1, spare_address, 32'h0000_0100 | delay);
+      fork
+        ahb.run();
+      join_none
+      repeat (delay + 1) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (HCLK_RESET_CYCLES) @(posedge hclk);
+      #(HOLD);
+      hresetn = 1'b1;
+      ahb.push(1'b0, spare_address, '0);
+      ahb.push(1'b1, spare_address, types[spare_type]);
+      ahb.push(1'b0, spare_address, '0);
+      ahb.run(1);
+      if (ahb.op_error[0] || ahb.op_error[1] || ahb.op_error[2] || ahb.op_rdata[2][11:0] != types[spare_type][11:0])
+        fail($sformatf("hresetn %0d cycles into a write: TYPE_%0d reads %h then %h", delay, spare_type,
+                       ahb.op_rdata[0], ahb.op_rdata[2]));
+    end
+
+    phase = "rst_core_n during a core-register access";
+    for (int delay = 0; delay < 24; delay++) begin
+      ahb.push(1'b0, spare_address, '0);
+      fork
+        ahb.run();
+      join_none
+      repeat (delay) @(posedge clk_core);
+      pulse_core_reset(CORE_RESET_CYCLES, -2, restarted);
+      while (ahb.running)
+        @(posedge hclk);
+      wait_core_ready();
+      ahb_check(spare_address, 32'h0, 32'hfff, $sformatf("TYPE_%0d after a core reset %0d cycles into a read",
+                                                         spare_type, delay));
+    end
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] value;
+    logic [3:0] captured;
+    logic [23:0] status;
+    longint busy_cycles;
+    int restarted;
+    int runs;
+    bit bit_out;
+    realtime trst_offsets [7] = '{15ns, 21ns, 45ns, 65ns, 85ns, 105ns, 220ns};   // from the edge into Update-DR
+
+    // TAP
+    phase = "TAP";
+    check_idcode("data register after trst_n");
+    tap.shift_ir(IR_BYPASS, captured);
+    if (captured != IR_CAPTURE)
+      fail($sformatf("IR captures %b, expected %b", captured, IR_CAPTURE));
+    tap.shift_dr(9, 32'h0000_00a5, value);
+    if (value[8:0] != 9'h14a)
+      fail($sformatf("BYPASS shifts %h out for a5 in", value[8:0]));
+    tap.shift_ir(4'h3, captured);
+    tap.shift_dr(9, 32'h0000_005a, value);
+    if (value[8:0] != 9'h0b4)
+      fail($sformatf("unused instruction 3 shifts %h out for 5a in, expected BYPASS", value[8:0]));
+    tap.reset_by_tms();
+    check_idcode("data register after Test-Logic-Reset");
+    tap.shift_ir(IR_BYPASS, captured, 2);
+    if (captured != IR_CAPTURE)
+      fail($sformatf("IR captures %b through Pause-IR, expected %b", captured, IR_CAPTURE));
+    tap.shift_ir(IR_IDCODE, captured);
+    tap.skip_dr();
+    tap.shift_dr(32, '0, value, 13);
+    if (value != IDCODE_VALUE)
+      fail($sformatf("IDCODE %h read through Pause-DR, expected %h", value, IDCODE_VALUE));
+
+    // BIST REQUEST WITH A MESSAGE IN FLIGHT
+    load_registers();
+    phase = "BIST request in traffic";
+    output_sink.stall = 1;
+    input_source.release_through(0);
+    edit_source.release_through(0);
+    while (!(edit_source.packets_taken >= 1 && input_source.packets_taken >= 1))
+      @(negedge clk_core);
+    repeat (300) @(negedge clk_core);
+    bist_request();
+    if (message_total > 1) begin
+      input_source.release_through(1);
+      edit_source.release_through(1);
+    end
+    repeat (500) @(negedge clk_core);
+    output_sink.stall = 0;
+
+    // A second request while BIST runs must be ignored.
+    phase = "BIST";
+    bist_busy_seen = 0;
+    start_bist_watch();
+    while (!bist_busy_seen)
+      @(negedge clk_core);
+    repeat (400) @(negedge clk_core);
+    bist_request();
+    bist_wait_tap(status);
+    join_bist_watch(busy_cycles);
+    if (output_sink.messages_done < 1)
+      fail("the message in flight did not leave before BIST");
+    check_bist_duration(busy_cycles);
+    check_bist_results(status, 11'h0);
+
+    // A core reset clears the results.
+    phase = "core reset after BIST";
+    pulse_core_reset(CORE_RESET_CYCLES, 0, restarted);
+    wait_core_ready();
+    ahb_check(BIST_PASS_ADDRESS, 32'h0, 32'h7ff, "BIST_PASS after core reset");
+    ahb_check(BIST_FAIL_ADDRESS, 32'h0, 32'h7ff, "BIST_FAIL after core reset");
+    check_counters(0, 0, 0, 1);
+
+    // TRAFFIC AFTER BIST
+    load_registers();
+    phase = "traffic after BIST";
+    wait_traffic_done();
+    check_case_counters();
+    check_idle_status(1);
+
+    // A trst_n pulse near Update-DR may cancel the request, but must never start BIST twice.
+    phase = "trst_n during a BIST request";
+    // run is cleared first: a request that trst_n cancels leaves the readies to CONTROL.run alone.
+    write_control(CONTROL_ADDRESS, 32'h0);
+    foreach (trst_offsets[i]) begin
+      tap.shift_ir(IR_BIST_START, captured);
+      tap.steps(1'b1, 1);
+      tap.steps(1'b0, 2);
+      tap.step(1'b1, 1'b1, bit_out);
+      tap.step(1'b1, 1'b0, bit_out);
+      input_forbidden = 1;
+      #(trst_offsets[i]);
+      trst_n = 1'b0;
+      #(TRST_LENGTH);
+      trst_n = 1'b1;
+      tap.steps(1'b0, 1);
+      count_bist_runs(2 * BIST_CYCLES + 500, runs, busy_cycles);
+      $display("trst_n %0.1f ns after Update-DR: %0d BIST runs", trst_offsets[i] / 1ns - 20.0, runs);
+      // Well after the update the request has been taken, so BIST must run and finish.
+      if (runs > 1 || busy_cycles > BIST_CYCLES * 104 / 100 || (trst_offsets[i] > 200ns && runs != 1))
+        fail($sformatf("trst_n %0.1f ns after Update-DR: %0d BIST runs, busy for %0d cycles",
+                       trst_offsets[i] / 1ns - 20.0, runs, busy_cycles));
+      check_idcode("data register after trst_n");
+    end
+  endtask
+
+  // Counts rising edges of STATUS.busy over a window, and the longest busy stretch.
+  task automatic count_bist_runs(input longint window, output int runs, output longint longest);
+    logic [31:0] value;
+    longint start = core_cycle;
+    longint rise = 0;
+    bit busy = 0;
+    runs = 0;
+    longest = 0;
+    while (core_cycle < start + window) begin
+      read_status(value);
+      if (value[STATUS_BUSY] && !busy) begin
+        runs++;
+        rise = core_cycle;
+      end
+      if (value[STATUS_BUSY] && core_cycle - rise > longest)
+        longest = core_cycle - rise;
+      busy = value[STATUS_BUSY];
+    end
+  endtask
+
+  task automatic test_mbist_fail();
+    logic [23:0] status;
+    logic [3:0] captured;
+    longint busy_cycles;
+
+    test_traffic();
+
+    phase = "BIST with a fault in u_mem04";
+    psr_fault_pkg::fault_site = "u_mem04";
+    bist_request();
+    start_bist_watch();
+    bist_wait_tap(status);
+    join_bist_watch(busy_cycles);
+    check_bist_duration(busy_cycles);
+    check_bist_results(status, 11'h010);
+
+    // The next run clears the results, and runs on through trst_n.
+    phase = "BIST without a fault";
+    psr_fault_pkg::fault_site = "";
+    bist_request();
+    start_bist_watch();
+    tap.shift_ir(IR_IDCODE, captured);
+    repeat (600) @(negedge clk_core);
+    trst_n = 1'b0;
+    #(TRST_LENGTH);
+    trst_n = 1'b1;
+    tap.steps(1'b0, 1);
+    bist_wait_tap(status);
+    join_bist_watch(busy_cycles);
+    check_bist_duration(busy_cycles);
+    check_bist_results(status, 11'h0);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed = 1;
+    if (!$value$plusargs("test=%s", test))
+      test = "sustained";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    input_source.random_state = 32'h9e37_79b9 ^ (seed * 32'h0001_0003);
+    edit_source.random_state = 32'h7f4a_7c15 ^ (seed * 32'h0003_0001);
+    output_sink.random_state = 32'h2545_f491 ^ (seed * 32'h0005_0007);
+
+    // Runs take at most about 80,000 core cycles on the RTL.
+    watchdog_cycles = (test == "mbist") ? 250000 : 120000;
+    $display("test %s, case %s, seed %0d, clk_core %0.3f ns", test, case_name, seed, period_ns);
+
+    load_case();
+    bring_up();
+
+    case (test)
+      "sustained":    test_sustained();
+      "peak":         test_peak();
+      "idle":         test_idle();
+      "wake":         test_wake();
+      "edits":        test_edits();
+      "malformed":    test_traffic();
+      "backpressure": test_backpressure();
+      "resets":       test_resets();
+      "ahb":          test_ahb();
+      "mbist":        test_mbist();
+      "mbist_fail":   test_mbist_fail();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+package psr_fault_pkg;
+  string fault_site = "";
+endpackage
