@@ -72,9 +72,9 @@
   "bench": {
     "top": "jihlava_psr_tb",
     "files": [
-      "tb/psr_tb_ahb_master.sv",
       "tb/psr_tb_stream_source.sv",
       "tb/psr_tb_stream_sink.sv",
+      "tb/psr_tb_ahb_master.sv",
       "tb/psr_tb_tap_master.sv",
       "tb/jihlava_psr_tb.sv"
     ],
@@ -83,6 +83,7 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=sustained",
       "+test=peak",
@@ -91,6 +92,7 @@
       "+test=edits",
       "+test=malformed",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=resets",
       "+test=ahb",
       "+test=mbist",

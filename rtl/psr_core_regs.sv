@@ -159,9 +159,12 @@ module psr_core_regs (
       end else if (state == DECODE && access_write && access_word == 10'd2) begin
         run <= access_data[0];
       end
-      if (state == DECODE && access_write && access_type) begin
-        type_base[8*access_index +: 8] <= access_data[7:0];
-        type_size_log2[4*access_index +: 4] <= access_data[11:8];
+      // Constant slices keep the register file a plain decode in synthesis.
+      for (int t = 0; t < 16; t++) begin
+        if (state == DECODE && access_write && access_type && access_index == 4'(t)) begin
+          type_base[8*t +: 8] <= access_data[7:0];
+          type_size_log2[4*t +: 4] <= access_data[11:8];
+        end
       end
     end
   end

@@ -1,4 +1,4 @@
-// Edit packet capture for the front slot: descriptors, match fields and patch value rows.
+// Captures the front slot's edit packet into descriptors, match fields and patch value rows.
 module psr_edit_capture (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -139,6 +139,8 @@ module psr_edit_capture (
   logic [7:0]  held_field_ordinal;
   logic [7:0]  held_last_code;
   logic [11:0] held_size;
+  logic [8:0]  held_length_select;     // one-hot, bit i for path length i + 1
+  logic [6:0]  held_code_keep;         // bit i set when code i is on the path
 
   always_ff @(posedge clk) begin
     if (word_valid && state == DESCRIPTOR_A) begin
@@ -148,6 +150,12 @@ module psr_edit_capture (
       held_field_ordinal <= word[52:45];
       held_last_code <= word[60:53];
       held_size <= descriptor_value_length + {10'd0, tag_length} + {10'd0, prefix_length};
+      for (int i = 0; i < 9; i++) begin
+        held_length_select[i] <= descriptor_path_length == 4'(i + 1);
+      end
+      for (int i = 0; i < 7; i++) begin
+        held_code_keep[i] <= descriptor_path_length > 4'(i);
+      end
     end
   end
 
@@ -163,11 +171,17 @@ module psr_edit_capture (
       path_code[i] = word[8*i +: 8];
     end
     path_code[8] = held_last_code;
-    for (int i = 0; i < 7; i++) begin
-      ancestor_codes[8*i +: 8] = (4'(i) < held_path_length) ? path_code[i] : 8'd0;
+    field_code = 8'd0;
+    parent_code = 8'd0;
+    for (int i = 0; i < 9; i++) begin
+      field_code = field_code | (path_code[i] & {8{held_length_select[i]}});
     end
-    field_code = path_code[4'(held_path_length - 4'd1)];
-    parent_code = (held_path_length < 4'd2) ? 8'd0 : path_code[4'(held_path_length - 4'd2)];
+    for (int i = 1; i < 9; i++) begin
+      parent_code = parent_code | (path_code[i - 1] & {8{held_length_select[i]}});
+    end
+    for (int i = 0; i < 7; i++) begin
+      ancestor_codes[8*i +: 8] = path_code[i] & {8{held_code_keep[i]}};
+    end
   end
 
   // A later edit with the same address supersedes every earlier one.
@@ -313,8 +327,10 @@ module psr_edit_capture (
   logic [191:0] row_buffer;
 
   always_ff @(posedge clk) begin
-    if (value_take && value_words[1:0] != 2'd3) begin
-      row_buffer[64*value_words[1:0] +: 64] <= word;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (value_take && value_words[1:0] == 2'(slot)) begin
+        row_buffer[64*slot +: 64] <= word;
+      end
     end
   end
 

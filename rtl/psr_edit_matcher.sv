@@ -1,4 +1,4 @@
-// Edit matcher: follows the parser's events and turns them into index operations.
+// Matches the parser's events against the front slot's edits and issues index operations.
 module psr_edit_matcher (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -48,8 +48,7 @@ module psr_edit_matcher (
   output logic [7:0]           op_index,
   output logic                 op_write,
   // edit table marks
-  output logic                 mark_enable,
-  output logic [3:0]           mark_edit,
+  output logic [15:0]          mark_select,
   output logic [1:0]           mark_action,
   output logic [7:0]           mark_entry,
   // message summary
@@ -86,33 +85,32 @@ module psr_edit_matcher (
 
   // EVENT QUEUE
   // Two places behind a registered ready, so the parser never sees the matcher's stall logic.
+  // Place 0 is always the head, which keeps a select out of the compare paths.
   logic [1:0][EVENT_BITS-1:0] queue_data;
+  logic [EVENT_BITS-1:0]      event_in;
   logic [1:0]                 queue_count;
-  logic                       queue_write_pointer;
-  logic                       queue_read_pointer;
   logic                       queue_push;
   logic                       queue_pop;
 
   assign ev_ready = !queue_count[1];
   assign queue_push = ev_valid && ev_ready;
+  assign event_in = {ev_kind, ev_offset, ev_header_length, ev_tag_length, ev_body_length, ev_depth,
+                     ev_path_code, ev_known, ev_descend, ev_error, ev_message_length, ev_message_type};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
-      queue_write_pointer <= 1'b0;
-      queue_read_pointer <= 1'b0;
     end else begin
       queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
-      queue_write_pointer <= queue_write_pointer ^ queue_push;
-      queue_read_pointer <= queue_read_pointer ^ queue_pop;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (queue_pop || queue_count == 2'd0) begin
+      queue_data[0] <= queue_count[1] ? queue_data[1] : event_in;
+    end
     if (queue_push) begin
-      queue_data[queue_write_pointer] <= {ev_kind, ev_offset, ev_header_length, ev_tag_length,
-                                          ev_body_length, ev_depth, ev_path_code, ev_known,
-                                          ev_descend, ev_error, ev_message_length, ev_message_type};
+      queue_data[1] <= event_in;
     end
   end
 
@@ -132,7 +130,7 @@ module psr_edit_matcher (
 
   assign {head_kind, head_offset, head_header_length, head_tag_length, head_body_length, head_depth,
           head_code, head_known, head_descend, head_error, head_message_length,
-          head_message_type} = queue_data[queue_read_pointer];
+          head_message_type} = queue_data[0];
 
   logic head_field;
   logic head_close;
@@ -149,11 +147,13 @@ module psr_edit_matcher (
   logic              bubble;
   logic              started;
   logic              message_done;
+  logic [15:0]       op_select;            // edit chosen by the operation in the register
   logic [15:0][3:0]  match_depth;          // open levels whose codes follow the edit's path
   logic [15:0][8:0]  parent_count;
   logic [15:0][8:0]  field_count;
   logic [15:0]       parent_open;
   logic [15:0]       found;
+  logic [15:0]       closing_parent;       // the innermost open message is the edit's parent level
 
   logic run;
 
@@ -162,7 +162,6 @@ module psr_edit_matcher (
   // PER-EDIT COMPARE
   logic [4:0]  depth_plus_one;
   logic [4:0]  depth_plus_two;
-  logic [4:0]  open_plus_one;
   logic [15:0] edit_live;
   logic [15:0] is_set;
   logic [15:0] is_clear;
@@ -172,18 +171,21 @@ module psr_edit_matcher (
   logic [15:0] target_field;
   logic [15:0] ancestor_hit;
   logic [15:0] field_match;
-  logic [15:0] closing_parent;
+  logic [15:0] depth_is_parent;
   logic [15:0] append_want;
 
   assign depth_plus_one = {1'b0, head_depth} + 5'd1;
   assign depth_plus_two = {1'b0, head_depth} + 5'd2;
-  assign open_plus_one = {1'b0, open_depth} + 5'd1;
 
-  // Code of each edit's path at the event's depth, from levels 0 to 6.
+  // Ancestor code at the event's depth. Levels 0 to 6 are enough, because the parent
+  // (depth 7 at most) is compared on its own.
   logic [15:0][7:0] ancestor_code;
 
   for (genvar k = 0; k < 16; k++) begin : g_ancestor
-    assign ancestor_code[k] = edit_ancestor_codes[k][8*head_depth[2:0] +: 8];
+    logic [63:0] codes;
+
+    assign codes = {8'd0, edit_ancestor_codes[k]};
+    assign ancestor_code[k] = codes[8*head_depth[2:0] +: 8];
   end
 
   always_comb begin
@@ -192,8 +194,9 @@ module psr_edit_matcher (
       is_set[k] = edit_op[k] == 2'd0;
       is_clear[k] = edit_op[k] == 2'd1;
 
+      depth_is_parent[k] = {1'b0, edit_path_length[k]} == depth_plus_two;
       parent_hit[k] = head_known
-                   && {1'b0, edit_path_length[k]} == depth_plus_two
+                   && depth_is_parent[k]
                    && match_depth[k] == head_depth
                    && head_code == edit_parent_code[k];
       target_parent[k] = parent_hit[k] && parent_count[k] == {1'b0, edit_parent_ordinal[k]};
@@ -212,8 +215,6 @@ module psr_edit_matcher (
 
       field_match[k] = target_field[k] && edit_live[k] && !suppress_active;
 
-      closing_parent[k] = {1'b0, edit_path_length[k]} == open_plus_one;
-
       if (head_close) begin
         append_want[k] = edit_live[k] && is_set[k] && !found[k] && parent_open[k]
                       && closing_parent[k] && !suppress_active;
@@ -229,25 +230,12 @@ module psr_edit_matcher (
   logic        append_any;
   logic [15:0] append_pick;
   logic [15:0] select;
-  logic [3:0]  select_edit;
-  logic [11:0] select_size;
-  logic [11:0] select_value_length;
 
   assign match_any = |field_match;
   assign match_remove = |(field_match & is_clear);
   assign append_any = |append_want;
   assign append_pick = append_want & (~append_want + 16'd1);
   assign select = head_field ? field_match : append_pick;
-  assign select_edit = encode_onehot(select);
-
-  always_comb begin
-    select_size = 12'd0;
-    select_value_length = 12'd0;
-    for (int k = 0; k < 16; k++) begin
-      select_size = select_size | (edit_size[k] & {12{select[k]}});
-      select_value_length = select_value_length | (edit_value_length[k] & {12{select[k]}});
-    end
-  end
 
   // STEP
   logic field_step;
@@ -255,7 +243,6 @@ module psr_edit_matcher (
   logic close_step;
   logic end_step;
   logic new_entry;
-  logic mark_step;
 
   assign field_step = run && head_field;
   assign append_step = run && !head_field && append_any;
@@ -263,7 +250,6 @@ module psr_edit_matcher (
   assign end_step = run && head_end && !append_any;
   assign queue_pop = field_step || close_step || end_step;
   assign new_entry = field_step || append_step;
-  assign mark_step = (field_step && match_any) || append_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n || swap) begin
@@ -301,7 +287,7 @@ module psr_edit_matcher (
       if (new_entry && !entry_count[8]) begin
         entry_count <= entry_count + 9'd1;
       end
-      if (mark_step) begin
+      if (op_select != 16'd0) begin
         applied_count <= applied_count + 5'd1;
       end
     end
@@ -314,6 +300,7 @@ module psr_edit_matcher (
       field_count <= '0;
       parent_open <= 16'd0;
       found <= 16'd0;
+      closing_parent <= 16'd0;
     end else begin
       for (int k = 0; k < 16; k++) begin
         if (field_step) begin
@@ -328,6 +315,9 @@ module psr_edit_matcher (
           if (ancestor_hit[k]) begin
             match_depth[k] <= depth_plus_one[3:0];
           end
+          if (head_descend) begin
+            closing_parent[k] <= depth_is_parent[k];
+          end
         end
         if (append_step && append_pick[k]) begin
           found[k] <= 1'b1;
@@ -339,6 +329,7 @@ module psr_edit_matcher (
           if (closing_parent[k]) begin
             parent_open[k] <= 1'b0;
           end
+          closing_parent[k] <= edit_path_length[k] == open_depth;
         end
       end
     end
@@ -358,13 +349,17 @@ module psr_edit_matcher (
   end
 
   // OPERATION REGISTER
+  // The chosen edit is held one-hot, and its number, size and value length are decoded after the register.
+  logic [1:0]  op_action;
+  logic [7:0]  op_path_code;
+
   always_ff @(posedge clk) begin
     if (!rst_n || swap) begin
       op_valid <= 1'b0;
-      mark_enable <= 1'b0;
+      op_select <= 16'd0;
     end else begin
       op_valid <= run;
-      mark_enable <= mark_step;
+      op_select <= run ? select : 16'd0;
     end
   end
 
@@ -372,16 +367,13 @@ module psr_edit_matcher (
     if (run) begin
       op_index <= entry_count[7:0];
       op_write <= !entry_count[8];
-      op_size <= select_size;
-      op_value_length <= select_value_length;
       op_offset <= head_offset;
+      op_path_code <= head_code;
       op_header_length <= 4'd0;
       op_tag_length <= 3'd0;
       op_body_length <= 13'd0;
       op_descend <= 1'b0;
-      op_matched <= 1'b1;
-      op_remove <= 1'b0;
-      op_code <= {ACTION_APPEND, 2'b00, select_edit};
+      op_action <= ACTION_APPEND;
       if (field_step) begin
         op_kind <= OP_FIELD;
         op_depth <= head_depth;
@@ -389,15 +381,7 @@ module psr_edit_matcher (
         op_tag_length <= head_tag_length;
         op_body_length <= head_body_length;
         op_descend <= head_descend;
-        op_matched <= match_any;
-        op_remove <= match_remove;
-        if (!match_any) begin
-          op_code <= head_code;
-        end else if (match_remove) begin
-          op_code <= {ACTION_REMOVE, 2'b00, select_edit};
-        end else begin
-          op_code <= {ACTION_REPLACE, 2'b00, select_edit};
-        end
+        op_action <= match_remove ? ACTION_REMOVE : ACTION_REPLACE;
       end else if (append_step) begin
         op_kind <= OP_APPEND;
         op_depth <= head_close ? open_depth : 4'd0;
@@ -414,19 +398,26 @@ module psr_edit_matcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mark_step) begin
-      mark_edit <= select_edit;
-      mark_entry <= entry_count[7:0];
-      if (append_step) begin
-        mark_action <= ACTION_APPEND;
-      end else if (match_remove) begin
-        mark_action <= ACTION_REMOVE;
-      end else begin
-        mark_action <= ACTION_REPLACE;
-      end
+  // SELECTED EDIT DECODE
+  logic [3:0] op_edit;
+
+  assign op_edit = encode_onehot(op_select);
+  assign op_matched = |op_select;
+  assign op_remove = op_action == ACTION_REMOVE;
+  assign op_code = op_matched ? {op_action, 2'b00, op_edit} : op_path_code;
+
+  always_comb begin
+    op_size = 12'd0;
+    op_value_length = 12'd0;
+    for (int k = 0; k < 16; k++) begin
+      op_size = op_size | (edit_size[k] & {12{op_select[k]}});
+      op_value_length = op_value_length | (edit_value_length[k] & {12{op_select[k]}});
     end
   end
+
+  assign mark_select = op_select;
+  assign mark_action = op_action;
+  assign mark_entry = op_index;
 
   assign active = (queue_count != 2'd0) || op_valid || bubble || (started && !message_done);
 

@@ -1,4 +1,4 @@
-// Front half edit path: edit capture, edit tables, matcher, sizing and index writer.
+// Front half edit path with edit capture, edit tables, matcher, sizing pass and index writer.
 module psr_edit_path (
   input  logic         clk,
   input  logic         rst_n,
@@ -113,8 +113,7 @@ module psr_edit_path (
   );
 
   // EDIT TABLES
-  logic               mark_enable;
-  logic [3:0]         mark_edit;
+  logic [15:0]        mark_select;
   logic [1:0]         mark_action;
   logic [7:0]         mark_entry;
   logic               error_clear;
@@ -146,8 +145,7 @@ module psr_edit_path (
       .write_field_number (table_field_number),
       .write_value_length (table_value_length),
       .write_value_row    (table_value_row),
-      .mark_enable        (mark_enable && slot_front[s]),
-      .mark_edit          (mark_edit),
+      .mark_select        (mark_select & {16{slot_front[s]}}),
       .mark_action        (mark_action),
       .mark_entry         (mark_entry),
       .clear_applied      (slot_clear[s]),
@@ -237,8 +235,7 @@ module psr_edit_path (
     .op_value_length     (op_value_length),
     .op_index            (op_index),
     .op_write            (op_write),
-    .mark_enable         (mark_enable),
-    .mark_edit           (mark_edit),
+    .mark_select         (mark_select),
     .mark_action         (mark_action),
     .mark_entry          (mark_entry),
     .message_length      (front_message_length),

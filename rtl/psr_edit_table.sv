@@ -1,4 +1,4 @@
-// Edit table of one slot: descriptors for the encoder and the matcher's results.
+// Edit table of one slot, holding descriptors for the encoder and the matcher's results.
 module psr_edit_table (
   input  logic               clk,
   input  logic               rst_n,
@@ -9,8 +9,7 @@ module psr_edit_table (
   input  logic [15:0]        write_field_number,
   input  logic [11:0]        write_value_length,
   input  logic [5:0]         write_value_row,
-  input  logic               mark_enable,
-  input  logic [3:0]         mark_edit,
+  input  logic [15:0]        mark_select,
   input  logic [1:0]         mark_action,
   input  logic [7:0]         mark_entry,
   input  logic               clear_applied,
@@ -39,15 +38,17 @@ module psr_edit_table (
   always_ff @(posedge clk) begin
     if (!rst_n || clear_applied) begin
       applied <= 16'd0;
-    end else if (mark_enable) begin
-      applied[mark_edit] <= 1'b1;
+    end else begin
+      applied <= applied | mark_select;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mark_enable) begin
-      action[mark_edit] <= mark_action;
-      entry[mark_edit] <= mark_entry;
+    for (int k = 0; k < 16; k++) begin
+      if (mark_select[k]) begin
+        action[k] <= mark_action;
+        entry[k] <= mark_entry;
+      end
     end
   end
 

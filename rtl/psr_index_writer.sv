@@ -1,4 +1,4 @@
-// Index writer: field entries into the two banks and new lengths of closing messages.
+// Index writer for field entries and the new lengths of closing messages.
 module psr_index_writer (
   input  logic         clk,
   input  logic         rst_n,

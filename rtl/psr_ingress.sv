@@ -47,6 +47,8 @@ module psr_ingress #(
   logic [2:0]   write_slot;
   logic [14:0]  total_length;
   logic [31:0]  keep_tail;
+  logic [31:0]  in_keep;
+  logic [255:0] queue_in;
 
   function automatic logic [5:0] keep_bytes(input logic [31:0] keep);
     keep_bytes = 6'd0;
@@ -102,19 +104,25 @@ module psr_ingress #(
     end
   end
 
-  // Bytes past the end of a last beat are written as zero, so nothing undriven reaches the decode
-  // lanes, which read up to 14 bytes past a header.
-  always_comb begin
-    for (int i = 0; i < 32; i++) keep_tail[i] = |(s_tkeep >> i);
-  end
-
   // The beat is captured in every cycle and qualified by in_valid, so beat_take drives no wide enable.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) in_data[8*i +: 8] <= s_tdata[8*i +: 8] & {8{!s_tlast || keep_tail[i]}};
+    in_data  <= s_tdata;
+    in_keep  <= s_tkeep;
     in_last  <= s_tlast;
-    in_bytes <= s_tlast ? keep_bytes(s_tkeep) : 6'd32;
     in_index <= beat_count;
     in_type  <= s_tuser;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) keep_tail[i] = !in_last || |(in_keep >> i);
+  end
+
+  assign in_bytes = in_last ? keep_bytes(in_keep) : 6'd32;
+
+  // Bytes past the end of a last beat enter the queue as zero, so nothing undriven reaches the
+  // decode lanes, which read up to 14 bytes past a header.
+  always_comb begin
+    for (int i = 0; i < 32; i++) queue_in[8*i +: 8] = in_data[8*i +: 8] & {8{keep_tail[i]}};
   end
 
   // MESSAGE BUFFER WRITE
@@ -143,8 +151,8 @@ module psr_ingress #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (!rst_n) entry[i] <= 256'd0;
-      else if (push && write_slot == 3'(i)) entry[i] <= in_data;
-      else if (pop && i < DEPTH - 1) entry[i] <= entry[i+1];
+      else if (push && write_slot == 3'(i)) entry[i] <= queue_in;
+      else if (pop && i < DEPTH - 1) entry[i] <= entry[i < 3 ? i + 1 : 3];
     end
   end
 

@@ -112,6 +112,19 @@ module psr_parser #(
   logic [13:0]  length;
   logic         length_big;
 
+  logic [1:0]   after_lane;
+  logic [13:0]  after_position;
+  logic [2:0]   after_tag_length;
+  logic         after_tag_over;
+  logic [2:0]   after_wire_type;
+  logic [34:0]  after_tag_bits;
+  logic [2:0]   after_length_length;
+  logic         after_length_over;
+  logic [34:0]  after_length_bits;
+  logic [3:0]   after_value_length;
+  logic         after_value_over;
+  logic [3:0]   after_header_length;
+
   // NESTING STACK
   logic [3:0]   depth;
   logic [13:0]  level_end   [0:8];
@@ -167,8 +180,13 @@ module psr_parser #(
   logic         descend, push, ninth;
   logic [3:0]   closes_decided;
   logic [3:0]   child_type;
-  logic         take_in, take_near, take_far, took;
+  logic         took;
   logic         choose_in;
+  logic         after_near, after_far;
+  logic [6:0]   after_next;
+  logic [2:0]   after_state, in_state;
+  logic [14:0]  after_loc, in_loc;
+  logic [6:0]   after_loc_in, in_loc_in;
   logic         run_decode, run_check, normal_end;
   logic         wait_shift;
   logic         error_set;
@@ -402,10 +420,19 @@ module psr_parser #(
                           + (!push && pending_equal ? current_chain : 4'd0);
 
   assign choose_in = decided_lookup && push;
-  assign take_in   = decided && choose_in && in_ok;
-  assign take_near = decided && !choose_in && near_ok;
-  assign take_far  = decided && !choose_in && !near_ok && far_ok;
-  assign took      = take_in || take_near || take_far;
+  assign took      = decided && (choose_in ? in_ok : near_ok || far_ok);
+
+  // Both outcomes are prepared from registered state, and the lookup result only picks one at the
+  // end, because the schema read data arrives late in the cycle.
+  assign after_near    = near_ok;
+  assign after_far     = !near_ok && far_ok;
+  assign after_next    = after_near ? next_near : next_far;
+  assign after_state   = !(after_near || after_far) ? RUN : (after_near ? near_delimited : far_delimited) ? WAIT : RUN;
+  assign after_loc     = (after_near || after_far) && !(after_near ? near_delimited : far_delimited) ? {8'd0, after_next} : loc;
+  assign after_loc_in  = (after_near || after_far) && (after_near ? near_delimited : far_delimited) ? after_next : loc_in;
+  assign in_state      = in_ok && in_delimited ? WAIT : RUN;
+  assign in_loc        = !in_ok ? {8'd0, loc_in} : in_delimited ? loc : {8'd0, next_in};
+  assign in_loc_in     = in_ok && in_delimited ? next_in : loc_in;
 
   // RUN CONTROL
   assign run_decode = state == RUN && near_ok && (!r_valid || take);
@@ -464,33 +491,10 @@ module psr_parser #(
         if (error_set) state_next = DRAIN;
       end
       RESOLVE: begin
-        if (take_in) begin
-          if (in_delimited) begin
-            loc_in_next = next_in;
-            state_next  = WAIT;
-          end else begin
-            loc_next   = {8'd0, next_in};
-            state_next = RUN;
-          end
-        end else if (take_near) begin
-          if (near_delimited) begin
-            loc_in_next = next_near;
-            state_next  = WAIT;
-          end else begin
-            loc_next   = {8'd0, next_near};
-            state_next = RUN;
-          end
-        end else if (take_far) begin
-          if (far_delimited) begin
-            loc_in_next = next_far;
-            state_next  = WAIT;
-          end else begin
-            loc_next   = {8'd0, next_far};
-            state_next = RUN;
-          end
-        end else if (decided) begin
-          if (choose_in) loc_next = {8'd0, loc_in};
-          state_next = RUN;
+        if (decided) begin
+          state_next  = choose_in ? in_state : after_state;
+          loc_next    = choose_in ? in_loc : after_loc;
+          loc_in_next = choose_in ? in_loc_in : after_loc_in;
         end
         if (error_set) state_next = DRAIN;
       end
@@ -531,9 +535,23 @@ module psr_parser #(
     end
   end
 
+  // The lane whose header is kept is picked from early signals first, the inside lane last.
+  assign after_lane          = state == RESOLVE && after_far ? 2'd2 : 2'd0;
+  assign after_position      = position_near[13:0];
+  assign after_tag_length    = lane_tag_length[after_lane];
+  assign after_tag_over      = lane_tag_over[after_lane];
+  assign after_wire_type     = lane_wire_type[after_lane];
+  assign after_tag_bits      = lane_tag_bits[after_lane];
+  assign after_length_length = lane_length_length[after_lane];
+  assign after_length_over   = lane_length_over[after_lane];
+  assign after_length_bits   = lane_length_bits[after_lane];
+  assign after_value_length  = lane_value_length[after_lane];
+  assign after_value_over    = lane_value_over[after_lane];
+  assign after_header_length = lane_header_length[after_lane];
+
   always_ff @(posedge clk) begin
     if (run_decode || took) begin
-      if (take_in) begin
+      if (state == RESOLVE && choose_in) begin
         r_position      <= position_in[13:0];
         r_tag_length    <= lane_tag_length[1];
         r_tag_over      <= lane_tag_over[1];
@@ -545,30 +563,18 @@ module psr_parser #(
         r_value_length  <= lane_value_length[1];
         r_value_over    <= lane_value_over[1];
         r_header_length <= lane_header_length[1];
-      end else if (take_far) begin
-        r_position      <= position_near[13:0];
-        r_tag_length    <= lane_tag_length[2];
-        r_tag_over      <= lane_tag_over[2];
-        r_wire_type     <= lane_wire_type[2];
-        r_tag_bits      <= lane_tag_bits[2];
-        r_length_length <= lane_length_length[2];
-        r_length_over   <= lane_length_over[2];
-        r_length_bits   <= lane_length_bits[2];
-        r_value_length  <= lane_value_length[2];
-        r_value_over    <= lane_value_over[2];
-        r_header_length <= lane_header_length[2];
       end else begin
-        r_position      <= position_near[13:0];
-        r_tag_length    <= lane_tag_length[0];
-        r_tag_over      <= lane_tag_over[0];
-        r_wire_type     <= lane_wire_type[0];
-        r_tag_bits      <= lane_tag_bits[0];
-        r_length_length <= lane_length_length[0];
-        r_length_over   <= lane_length_over[0];
-        r_length_bits   <= lane_length_bits[0];
-        r_value_length  <= lane_value_length[0];
-        r_value_over    <= lane_value_over[0];
-        r_header_length <= lane_header_length[0];
+        r_position      <= after_position;
+        r_tag_length    <= after_tag_length;
+        r_tag_over      <= after_tag_over;
+        r_wire_type     <= after_wire_type;
+        r_tag_bits      <= after_tag_bits;
+        r_length_length <= after_length_length;
+        r_length_over   <= after_length_over;
+        r_length_bits   <= after_length_bits;
+        r_value_length  <= after_value_length;
+        r_value_over    <= after_value_over;
+        r_header_length <= after_header_length;
       end
     end
   end

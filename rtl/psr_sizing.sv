@@ -1,4 +1,4 @@
-// Sizing pass: new body length of every open level, one field a cycle.
+// Sizing pass that keeps the new body length of every open level, one field a cycle.
 module psr_sizing (
   input  logic         clk,
   input  logic         rst_n,
@@ -86,7 +86,7 @@ module psr_sizing (
   // A message keeps its header when its body length is unchanged, else it gets a minimal length prefix.
   logic [13:0] closing_size;
   logic        fold_pending;
-  logic [2:0]  fold_depth;
+  logic [13:0] fold_parent_length;
   logic [13:0] fold_size;
 
   always_comb begin
@@ -112,7 +112,7 @@ module psr_sizing (
   always_ff @(posedge clk) begin
     if (step_pop) begin
       fold_size <= closing_size;
-      fold_depth <= step_depth;
+      fold_parent_length <= saved_length[step_depth];
     end
   end
 
@@ -122,7 +122,7 @@ module psr_sizing (
     if (!rst_n || swap) begin
       current <= 14'd0;
     end else if (fold_pending) begin
-      current <= saved_length[fold_depth] + fold_size;
+      current <= fold_parent_length + fold_size;
     end else if (step_push) begin
       current <= 14'd0;
     end else if (step_add) begin
