@@ -246,7 +246,7 @@ The output message is sent as beats of up to 32 bytes. ``m_axis_tkeep`` is conti
 Malformed input and edit errors
 -------------------------------
 
-A flagged message is sent with ``m_axis_tuser[4]`` high, carrying its first min(length, 8192) input bytes unchanged, and no edit is applied. ``ERROR_COUNT`` counts flagged messages. The message is flagged when:
+A flagged message is sent with ``m_axis_tuser[4]`` high, carrying its first min(length, 8192) input bytes unchanged, and no edit is applied. ``ERROR_COUNT`` counts flagged messages. ``EDIT_COUNT`` counts the edits that changed a message: an edit overridden by a later one, cancelled under a rewritten or removed message, or aimed at an absent field or parent is not counted. The message is flagged when:
 
 - a varint is truncated by the end of its enclosing field or of the message,
 - a tag or length varint is longer than 5 bytes, or a varint value longer than 10 bytes,
@@ -257,12 +257,12 @@ A flagged message is sent with ``m_axis_tuser[4]`` high, carrying its first min(
 - the message is longer than 8192 bytes,
 - its edit packet has more than 16 edits, more than 2048 bytes of padded values, a reserved op, a path length of 0 or over 9, or a word count that does not match its header (capture then drops words up to ``edit_last``).
 
-Groups (wire types 3 and 4) are legal: a start-group field is indexed as one field whose span runs to its matching end-group tag, and its contents are not matched. A stray end-group tag is malformed.
+Groups (wire types 3 and 4) are legal: a start-group field is indexed as one unknown field whose span runs to its matching end-group tag, and neither it nor its contents can be edited. The matching end-group tag is found by counting nested start and end tags, and its field number is not checked. A stray end-group tag, or a group that its parent's end cuts, is malformed. A fixed32 or fixed64 body cut by its parent's end is malformed as a length past the parent's end.
 
 Schema table
 ------------
 
-The schema table has 256 entries of 32 bits. Message type t owns ``2**TYPE_t.size_log2`` entries from ``TYPE_t.base``. A field of type t with number f is looked up at ``base + (f & (2**size_log2 - 1))``, taken modulo 256. When the entry is valid and holds f, the field is known and its path code is that address. When it holds another field number and its link is not zero, the lookup follows the link, one extra parser cycle each. A field that is not found, or whose number is above 65,535, is unknown.
+The schema table has 256 entries of 32 bits. Message type t owns ``2**TYPE_t.size_log2`` entries from ``TYPE_t.base``. A field of type t with number f is looked up at ``base + (f & (2**size_log2 - 1))``, taken modulo 256. When the entry is valid and holds f, the field is known and its path code is that address. When it holds another field number and its link is not zero, the lookup follows the link, two extra parser cycles each. A field that is not found within 255 links, whose entry on the way is not valid, or whose number is above 65,535, is unknown.
 
 .. list-table:: Schema entry
    :header-rows: 1

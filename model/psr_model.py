@@ -103,8 +103,8 @@ class Schema:
         if field_number > MAX_FIELD_NUMBER:
             return None
         address = self.home(message_type, field_number)
-        visited = set()
-        while True:
+        # The parser gives up after 255 links, so a link loop reads as an unknown field.
+        for _ in range(256):
             entry = self.entries[address]
             if not entry.valid:
                 return None
@@ -112,10 +112,8 @@ class Schema:
                 return address
             if entry.link == 0:
                 return None
-            if address in visited:
-                raise ValueError(f"schema link loop at address {address}")
-            visited.add(address)
             address = entry.link
+        return None
 
 
 # PARSER
@@ -197,7 +195,8 @@ class Parser:
             raise Malformed("field runs past its parent's end")
 
         depth = parent.depth + 1
-        code = self.schema.lookup(parent.child_type, field_number)
+        # A group is copied as one span and never looked up, so it can't be edited.
+        code = None if wire_type == WIRE_START_GROUP else self.schema.lookup(parent.child_type, field_number)
         node = Field(offset=position, header_length=header_end - position, tag_length=tag_length,
                      body_length=body_end - header_end, field_number=field_number,
                      wire_type=wire_type, depth=depth, chain=None)
