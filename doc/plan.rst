@@ -109,30 +109,33 @@ Whether an entry is matched is held in the slot's edit table: each applied edit 
 Bank port schedule
 ~~~~~~~~~~~~~~~~~~
 
-The index writer has one write a cycle to each bank. A new entry goes to bank i & 1. When a message field closes, its full entry is written again with the new length. A write-back and a new entry for the same bank in one cycle conflict: the write-back goes first and the entry stream stalls for one cycle. The back half reads both banks of its own slot, so it reads entries i and i + 1 in one cycle, and never meets the front half.
+The index writer has one write a cycle to each bank. A new entry goes to bank i & 1. When a message field closes, its full entry is written again with the new length, in the empty cycle that the matcher leaves after each close, so a write-back and a new entry never meet. A rewritten or removed message is not written back, since its first entry already holds its new length. The back half reads both banks of its own slot, so it reads entries i and i + 1 in one cycle, and never meets the front half.
 
 Edit table
 ----------
 
-Each slot has its own edit table of 16 entries in registers. Edit capture writes the front slot's table, the matcher marks applied edits, and the back half reads the back slot's table.
+Each slot has its own edit table of 16 entries in registers, holding what the back half reads. The fields that only matching needs are held once, for the front slot, in edit capture, because the front slot is the only one being matched.
 
-.. list-table:: Edit table entry
+.. list-table:: Edit fields
    :header-rows: 1
 
    * - Field
      - Bits
-   * - op, path length, wire type, field number, value length, parent ordinal, field ordinal
-     - 2, 4, 3, 16, 12, 8, 8
-   * - path codes 0 to 8
-     - 72
-   * - value start row in the patch value memory
-     - 6
-   * - superseded (a higher edit addresses the same field)
-     - 1
-   * - applied, applied entry index
-     - 1, 8
+     - Held in
+   * - op, wire type, field number, value length, value start row
+     - 2, 3, 16, 12, 6
+     - slot table
+   * - applied, action, applied entry index
+     - 1, 2, 8
+     - slot table
+   * - path length, parent ordinal, field ordinal, path codes 0 to 8
+     - 4, 8, 8, 72
+     - edit capture
+   * - superseded (a higher edit addresses the same field), encoded size of the new field
+     - 1, 14
+     - edit capture
 
-Values are written in 32-byte rows, four edit words to a row, so the patch value memory needs no write mask. Edit k's value starts at the row after the last row of edit k - 1.
+Values are written in 32-byte rows, four edit words to a row, so the patch value memory needs no write mask. Edit k's value starts at the row after the last row of edit k - 1. A packet for the next message waits until the swap, because only the front slot's matching fields exist.
 
 Front half interfaces
 ---------------------
@@ -170,7 +173,9 @@ The parser sends one event a cycle to the edit units on a valid/ready stream. An
      - 1, 14
      - end: the message is flagged, and its length in bytes
 
-A close comes for every descended field, after its last child, in nesting order. At the end of a flagged message, earlier events of that message are discarded by the edit units, which then write no index.
+Field events come in message order, a descended field before its children. A close follows the last child of each descended field, innermost first when several end at one byte, and an empty descended message gives its close straight after its field event. An unknown field has ``known`` 0 and path code 0. A group is one unknown field event, sent when its end tag is found. After a flag the parser sends no new field or close event, and the end event carries the error. The edit units then apply no edit, and the back half copies the message unchanged.
+
+The matcher leaves one empty cycle after every close, which the sizing fold and the index write-back use, so a write-back never meets a new entry on the same bank. The event stream therefore runs at one field a cycle plus one cycle for each close and each append.
 
 The edit units tell the slot control when the front slot is complete (``front_done``), with the message length, type, error flag and entry count.
 
@@ -187,7 +192,7 @@ For each entry in order, the walker decides:
 - a replaced or appended field: encode the tag and length from the edit table and send the value from the patch value memory, then skip the field's children,
 - a removed field: send nothing and skip its children.
 
-Adjacent copies merge into one span. A flagged message is one copy of ``[0, min(length, 8192))``.
+Adjacent copies merge into one span. A flagged message is one copy of ``[0, min(length, 8192))``. The walker handles one entry a cycle and hands long spans to the merger at row boundaries. The merger takes one chunk a cycle (part of a buffer row, a value row or the encoded header bytes) through a single 32-byte rotator, because only one source is active in a cycle, and packs it into the beat being built. A six-beat skid buffer in front of the output registers takes every read in flight, so reads issue only while it has room.
 
 Cycle budget
 ------------

@@ -1,6 +1,6 @@
 // Jihlava-PSR Protocol Buffers patch serializer, top level.
 module jihlava_psr #(
-  parameter int PARSER_LANES = 2
+  parameter int PARSER_LANES = 1   // sizing parameter, set from the first synthesis counts
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
