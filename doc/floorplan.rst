@@ -15,11 +15,11 @@ Utilization counts cells, taps and macros over the core. We size the core from t
      - Area (um2)
      - Count
    * - Cells after synthesis (Liberty area)
-     - 7,517
-     - 55,165
+     - 7,179
+     - 51,755
    * - Cells after scan replacement and detailed placement
-     - 8,387
-     - 54,882
+     - 8,036
+     - 51,478
    * - Well taps
      - 176
      - 6,023
@@ -27,10 +27,10 @@ Utilization counts cells, taps and macros over the core. We size the core from t
      - 10,526
      - 11
    * - Placed content
-     - 19,089
+     - 18,738
      -
 
-At 53% the content needs a core of 36,020 um2, which at 1.5:1 is 232.4 x 155.0 um. We keep the core a row and a few sites larger while the RTL is still closing, in whole rows (0.27 um) and whole sites (0.054 um). The core margin is 1.08 um, four rows.
+At 53% the content needs a core of 35,360 um2, which at 1.5:1 is 229.3 x 152.9 um. The core below was set the same way on a netlist 3% larger, in whole rows (0.27 um) and whole sites (0.054 um), and we keep it until RTL freeze. A trial clock tree run added 5.5% of cell area in hold buffers, about one point of utilization. The core margin is 1.08 um, four rows.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +44,9 @@ At 53% the content needs a core of 36,020 um2, which at 1.5:1 is 232.4 x 155.0 u
    * - Aspect ratio
      - 1.500
    * - Utilization after detailed placement
-     - 52.4%
+     - 51.5%
 
-The first estimate in the plan (216 x 144 um) assumed 6,000 um2 of cells. Synthesis gave 25% more, and scan and repair add another 12%. SLVT is 12.3% of the cells after synthesis and 7.9% after placement, within the 35% cap. The outline is set again from the placed content at RTL freeze. The floorplan check holds the placed design to 53% within two points.
+The first estimate in the plan (216 x 144 um) assumed 6,000 um2 of cells. Synthesis gave 20% more, and scan and repair add another 12%. SLVT is 10.9% of the cells after synthesis and 6.7% after placement, within the 35% cap. The floorplan check holds the placed design to 53% within two points.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -168,7 +168,7 @@ Clocking
 
 ``clk_core`` enters at the south centre. The root clock gate and its enable flop are fixed on the second row beside the pin before placement, so the tree starts at the pin and the enable logic of the clock island is pulled towards it. The enable flop collects registered busy flags from every unit, so its fan-in stays one level deep however far the units sit.
 
-Synthesis gates registers that share an enable with the ICG cell (``ICGx1_ASAP7_75t_R``), four bits or more to a gate. A register whose synchronous reset overrides its enable is first rewritten so that the enable is also high during reset, which keeps every local gate open in reset. The netlist has 204 local gates beside the root gate, in front of 11,411 flops. Synthesis ties the test enable of these gates low, and the scan step moves it to ``scan_en``, as in the root gate.
+Synthesis gates registers that share an enable with the ICG cell (``ICGx1_ASAP7_75t_R``), four bits or more to a gate. A register whose synchronous reset overrides its enable is first rewritten so that the enable is also high during reset, which keeps every local gate open in reset. The netlist has 204 local gates beside the root gate, in front of 11,406 flops. Synthesis ties the test enable of these gates low, and the scan step moves it to ``scan_en``, as in the root gate.
 
 ``hclk`` and ``tck`` enter beside ``clk_core`` and clock small domains in the south band (AHB-Lite registers and TAP), so their trees stay short.
 
@@ -185,7 +185,7 @@ After the floorplan every flop with a scan twin becomes its scan version (``DFFH
    * - Figure
      - Value
    * - Scan flops
-     - 11,353
+     - 11,348
    * - Chains
      - 32, of 354 or 355 flops
    * - Lockup latches

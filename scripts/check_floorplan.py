@@ -106,10 +106,13 @@ def check_macros(block, settings, failures, report):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     boxes = {inst.getName(): box_of(block, inst.getBBox()) for inst in macros}
 
-    # Keep-outs: no standard cell and no row inside the halo of a macro.
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
+    # Keep-outs: no row inside the halo of a macro, and once the cells are legalized, no cell either.
+    rows = {row.getOrigin()[1] for row in block.getRows()}
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    legal = sum(1 for inst in cells if inst.getLocation()[1] in rows)
+    legalized = cells and legal >= 0.99 * len(cells)
+    report.append(f"{legal} of {len(cells)} cells sit on rows" + ("" if legalized else ", so cells are not held to the keep-outs yet"))
+    for inst in cells if legalized else []:
         cell = box_of(block, inst.getBBox())
         for name, box in boxes.items():
             keep_out = (box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01)
@@ -216,12 +219,12 @@ def check_layers(block, settings, failures):
                 break
 
 
-def next_on_chain(net):
-    """The cell pin that takes the chain on from this net: a scan input, a lockup latch, a port buffer or the port."""
-    if net is None:
+def next_on_chain(net, depth=0):
+    """The cell pin that takes the chain on from this net, looking through buffers that repair added."""
+    if net is None or depth > 8:
         return None
     for bterm in net.getBTerms():
-        if bterm.getIoType() == "OUTPUT":
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
             return ("port", bterm)
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
@@ -230,10 +233,12 @@ def next_on_chain(net):
             return ("flop", iterm.getInst())
         if master.startswith("DLL") and pin == "D":
             return ("latch", iterm.getInst())
-        if master.startswith("BUF") and pin == "A":
-            output = iterm.getInst().findITerm("Y").getNet()
-            if output is not None and any(b.getIoType() == "OUTPUT" and b.getName().startswith("scan_out") for b in output.getBTerms()):
-                return ("buffer", iterm.getInst())
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if master.startswith("BUF") and iterm.getMTerm().getName() == "A":
+            found = next_on_chain(iterm.getInst().findITerm("Y").getNet(), depth + 1)
+            if found is not None:
+                return found
     return None
 
 
@@ -249,10 +254,6 @@ def check_scan(block, settings, failures, report):
             failures.append(f"scan: no port scan_in[{chain}]")
             continue
         net = port.getNet()
-        # Step through the input port buffer.
-        for iterm in (net.getITerms() if net else []):
-            if iterm.getInst().getMaster().getName().startswith("BUF"):
-                net = iterm.getInst().findITerm("Y").getNet()
         count, end = 0, None
         while True:
             step = next_on_chain(net)
@@ -268,8 +269,6 @@ def check_scan(block, settings, failures, report):
                 net = item.findITerm("QN").getNet()
             elif kind == "latch":
                 net = item.findITerm("Q").getNet()
-            elif kind == "buffer":
-                net = item.findITerm("Y").getNet()
             else:
                 end = item.getName()
                 break

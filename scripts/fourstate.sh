@@ -13,9 +13,10 @@ else
 fi
 
 models=(tb/psr_fault_pkg.sv tb/models/*.sv)
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 iverilog -g2012 -o "$out/fourstate.vvp" -s psr_fourstate_tb \
-    "${models[@]}" "${design_files[@]}" tb/psr_fourstate_tb.sv >"$out/compile.log" 2>&1 || {
+    "${models[@]}" -v "$cells" "${design_files[@]}" tb/psr_fourstate_tb.sv >"$out/compile.log" 2>&1 || {
     cat "$out/compile.log"
     echo "FOURSTATE FAIL: Icarus did not compile the design"
     exit 1

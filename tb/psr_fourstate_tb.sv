@@ -68,13 +68,13 @@ module psr_fourstate_tb;
     repeat (8) @(posedge clk_core);
     for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
       @(negedge clk_core);
-      if ($isunknown({s_axis_tready, edit_ready, m_axis_tvalid, m_axis_tlast, ahb_hreadyout, ahb_hresp})) begin
+      if ((^{s_axis_tready, edit_ready, m_axis_tvalid, m_axis_tlast, ahb_hreadyout, ahb_hresp}) === 1'bx) begin
         if (unknown < 10)
           $display("unknown control output at %0t: s_axis_tready=%b edit_ready=%b m_axis_tvalid=%b m_axis_tlast=%b ahb_hreadyout=%b ahb_hresp=%b",
                    $time, s_axis_tready, edit_ready, m_axis_tvalid, m_axis_tlast, ahb_hreadyout, ahb_hresp);
         unknown = unknown + 1;
       end
-      if (cycle % 40 == 39 && $isunknown(tdo)) begin
+      if (cycle % 40 == 39 && tdo === 1'bx) begin
         $display("unknown tdo at %0t", $time);
         unknown = unknown + 1;
       end

@@ -1,0 +1,53 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# CORE GRID
+# M5 to M7 are narrow and far apart, because the emit rotators and the buffer buses need their tracks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.8 -pitch 21.6 -offset 4.0
+
+# BUMP STRAPS
+# Bumps sit at (25 + 50i, 25 + 50j) um from the die corner, VDD where i + j is even, on 16 um pads.
+# Each bump column gets four M9 straps of 1.6 um, and each bump row four M8 straps, alternating VDD
+# and VSS at 4 um, so every pad lands on two straps of its own net. pdngen drops straps of one group
+# that stand closer than about 2.4 um apart.
+set bump_pitch 50.0
+set bump_first 25.0
+set strap_width 1.6
+set strap_pitch 4.0
+foreach layer {M9 M8} origin [list $core_left $core_bottom] {
+  foreach slot {0 1 2 3} {
+    set centre [expr {$bump_first + ($slot - 1.5) * $strap_pitch}]
+    set net [expr {$slot % 2 ? "VSS" : "VDD"}]
+    add_pdn_stripe -grid core -layer $layer -width $strap_width -pitch $bump_pitch \
+      -offset [expr {$centre - $origin}] -nets $net
+  }
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between these layers break the cut spacing of the deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM GRID
+# The SRAM supplies are M4 rails across each macro. Denser M5 straps reach every rail.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram7_256x32} \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,0 +1,2 @@
+# Cells that repair added since the power grid join the supplies.
+global_connect

@@ -1,0 +1,62 @@
+# Jihlava-PSR
+
+Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C).
+
+![Placed layout](runs/placed.png)
+
+**Status: not signed off.** The RTL, testbench, constraints and the flow through placement have landed. Clock tree, routing, GDS and the full sign-off run are open (see Open items).
+
+## Targets and results
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | `signoff run --only design,bench`, `+test=sustained` | PARSER_LANES commit |
+| Bench runs on RTL | all pass | 12 of 12 | same | same |
+| Mutants caught | 26 of 30, 14 of 20 | passed, 5 survivors | `signoff run --only mutants` | 3799129 |
+| Line and branch coverage | 90% | passed | `signoff run --only coverage` | 3799129 |
+| Synthesized cells (PARSER_LANES = 1) | planned 48,000, corrected to 52,000 | 51,766 | flow synthesis | see runs/synth-parser-lanes.rst |
+| Four-state control outputs after reset | none unknown | none unknown | `scripts/fourstate.sh` | this commit |
+| Utilization at the outline | 53% | see runs/ | `make check-floorplan` | |
+| Placed setup WNS on clk_core, SS | no worse than -50 ps | see runs/ | `make place` | |
+| SLVT share | at most 35% | see doc/floorplan.rst | flow synthesis | |
+| Static IR drop at 1.25 x peak | at most 3% (2.4% at peak) | not run | | |
+| Idle to full-load cell power | at most 15% | not run | | |
+| Setup and hold in func, shift, mbist at SS and FF | no violation | not run | | |
+
+## Using it
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run signoff/jihlava_psr.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make signoff` (the whole sign-off on a routed block), `make cases` (regenerates the bench's vectors from the reference model and checks them).
+
+## Tools
+
+- `signoff`, the machine's sign-off command, is the project's sign-off. Only SIGNOFF PASS is signed off.
+- OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator and Icarus Verilog, as installed on the machine.
+- Python 3.11, standard library only, for the reference model and the project's own checks.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; top `jihlava_psr` |
+| `tb/` | the self-checking testbench, SRAM models with their fault hook, the four-state bench |
+| `model/` | the reference model, the vector generator and its self-test |
+| `tests/cases/` | generated vectors, one folder per bench run |
+| `constraints/` | SDC for the modes func, shift and mbist |
+| `flow/` | synthesis, floorplan, power grid, placement, clock and finishing scripts |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | the plan, the interface specification, the floorplan notes and the design review |
+| `runs/` | the run table and a record of each run that decided something |
+
+## Open items
+
+- Clock tree, routing, antenna repair, fill and GDS, then the full sign-off run in every mode at SS, TT and FF.
+- Scan chains are stitched in the flow but the scan shift simulation through every chain is not written yet.
+- The four-state check cannot show a clock gate that is closed during reset, because Icarus treats a clock that moves through X as an edge. Gate-level simulation from random starts (signoff's gatesim) covers that case once a netlist is signed off.
+- Five mutants survive (signoff's bars allow the number): a lane-1 parser payload bit, the index writer's parent code (written into the index and never read back), an AHB address bit held during an ERROR response, the parser's field-past-message-end compare, and the in-range gate of one patch value macro in BIST. Each needs a better test.
+- IR drop, idle power ratio and the peak workload power are not measured yet.
