@@ -14,7 +14,7 @@ RTL := $(wildcard rtl/*.sv)
 SETUP := flow/config.mk Makefile
 CONSTRAINTS := $(wildcard constraints/*)
 
-.PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function fourstate ci signoff clean
+.PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function fourstate ci signoff clean picture
 all: final
 
 synth: $(RESULTS)/1_synth.odb
@@ -87,3 +87,7 @@ signoff: final
 
 clean:
 	rm -rf build/flow
+
+# PICTURES
+picture: $(RESULTS)/3_place.odb
+	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png

@@ -352,7 +352,7 @@ Only 32-bit accesses are accepted: ``ahb_hsize`` other than 2 gets an ERROR resp
      - none
      - schema entry at address a
 
-BIST_PASS and BIST_FAIL are cleared when a BIST starts. STATUS bits 1 to 5 are synchronized from the core domain and lag it by up to three ``hclk`` cycles.
+BIST_PASS and BIST_FAIL are cleared when a BIST request is taken. STATUS bits are synchronized from the core domain and lag it by up to three ``hclk`` cycles. STATUS[0] rises within three ``hclk`` cycles of the core reset and falls within three ``hclk`` cycles of its end, and a core-register access gets ERROR while it is set. A core-register access in the first six ``hclk`` cycles after ``hresetn`` rises is served with extra wait states, so that an acknowledge left from before the reset is not taken for its own. Writes to read-only registers have no effect, and undefined bits read as 0.
 
 Macro numbers are used by BIST_PASS, BIST_FAIL and the TAP's BIST status register.
 
@@ -436,13 +436,13 @@ Resets
      - Effect alone
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
-     - Core domain to its reset state: both slots emptied, edit tables, CONTROL, TYPE, counters and BIST results cleared, BIST aborted. Both edges are synchronized on the ungated core clock. The ready outputs fall in the cycle before the core reset takes effect, so no word is taken by logic that is entering reset. A message being sent stops without ``m_axis_tlast``. The schema table keeps its content. AHB-Lite accesses to core-domain registers get ERROR.
+     - Core domain to its reset state: both slots emptied, edit tables, CONTROL, TYPE, counters and BIST results cleared, BIST and a pending BIST request dropped. The ready outputs and ``m_axis_tvalid`` are low from the sixth core edge after ``rst_core_n`` falls. Both edges are synchronized on the ungated core clock. The ready outputs fall in the cycle before the core reset takes effect, so no word is taken by logic that is entering reset. A message being sent stops without ``m_axis_tlast``. The schema table keeps its content. AHB-Lite accesses to core-domain registers get ERROR.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - AHB-Lite side to its reset state. An access whose address phase was taken before the reset may or may not complete in the core. The core and the TAP are not affected.
    * - ``trst_n``
      - 20 ns
-     - TAP to Test-Logic-Reset, IR to IDCODE, BIST request cleared. A BIST already running finishes, and its results stay readable.
+     - TAP to Test-Logic-Reset, IR to IDCODE, BIST request cleared. A request that the core has already taken runs once, and a BIST already running finishes, with its results readable.
 
 Every reset is active low. The port accepts no transfer while the logic behind it is in reset: ``s_axis_tready`` and ``edit_ready`` are low while the core is in reset, and an AHB-Lite transfer in the first ``hclk`` cycle after ``hresetn`` rises is served.
 

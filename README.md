@@ -18,7 +18,7 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 | Four-state control outputs after reset | none unknown | none unknown | `scripts/fourstate.sh` | this commit |
 | Utilization at the outline | 53% | see runs/ | `make check-floorplan` | |
 | Placed setup WNS on clk_core, SS | no worse than -50 ps | see runs/ | `make place` | |
-| SLVT share | at most 35% | see doc/floorplan.rst | flow synthesis | |
+| SLVT share | at most 35% | see the plan, Floorplan | flow synthesis | |
 | Static IR drop at 1.25 x peak | at most 3% (2.4% at peak) | not run | | |
 | Idle to full-load cell power | at most 15% | not run | | |
 | Setup and hold in func, shift, mbist at SS and FF | no violation | not run | | |
