@@ -10,18 +10,19 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | `signoff run --only design,bench`, `+test=sustained` | PARSER_LANES commit |
-| Bench runs on RTL | all pass | 12 of 12 | same | same |
-| Mutants caught | 26 of 30, 14 of 20 | passed, 5 survivors | `signoff run --only mutants` | 3799129 |
-| Line and branch coverage | 90% | passed | `signoff run --only coverage` | 3799129 |
-| Synthesized cells (PARSER_LANES = 1) | planned 48,000, corrected to 52,000 | 51,766 | flow synthesis | see runs/synth-parser-lanes.rst |
-| Four-state control outputs after reset | none unknown | none unknown | `scripts/fourstate.sh` | this commit |
-| Utilization at the outline | 53% | see runs/ | `make check-floorplan` | |
-| Placed setup WNS on clk_core, SS | no worse than -50 ps | see runs/ | `make place` | |
-| SLVT share | at most 35% | see the plan, Floorplan | flow synthesis | |
-| Static IR drop at 1.25 x peak | at most 3% (2.4% at peak) | not run | | |
+| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | `make function`, `+test=sustained` | 99a4a5e |
+| Bench runs on RTL | all pass | 12 of 12 (17 items) | `make function` | e3dc54a |
+| Mutants caught | 26 of 30 and 14 of 20 | passed, 5 survivors | `make function` | e3dc54a |
+| Line and branch coverage | 90% each | passed | `make function` | e3dc54a |
+| Synthesized cells, PARSER_LANES = 1 | planned 48,000, corrected to 52,000 | 51,766 | runs/synth-parser-lanes.rst | 99a4a5e |
+| Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | e3dc54a |
+| Utilization at the outline | 53% | 51.5% | `make check-floorplan`, runs/place-trial.rst | e3dc54a |
+| Placed setup WNS on clk_core at SS, ideal clocks | no worse than -50 ps | +15.4 ps, TNS 0 | runs/place-trial.rst | e3dc54a |
+| SLVT share of cells | at most 35% | 6.7% placed | runs/place-trial.rst | e3dc54a |
+| Setup and hold in func, shift and mbist at SS and FF | no violation | not run (trial tree: hold -126 ps) | runs/place-trial.rst | |
+| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | not run | | |
 | Idle to full-load cell power | at most 15% | not run | | |
-| Setup and hold in func, shift, mbist at SS and FF | no violation | not run | | |
+| Memory BIST on the final netlist | every macro passes, a failing one is flagged | RTL only (`+test=mbist`, `+test=mbist_fail`) | `make function` | e3dc54a |
 
 ## Using it
 
