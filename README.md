@@ -61,3 +61,6 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 - The four-state check cannot show a clock gate that is closed during reset, because Icarus treats a clock that moves through X as an edge. Gate-level simulation from random starts (signoff's gatesim) covers that case once a netlist is signed off.
 - Five mutants survive (signoff's bars allow the number): a lane-1 parser payload bit, the index writer's parent code (written into the index and never read back), an AHB address bit held during an ERROR response, the parser's field-past-message-end compare, and the in-range gate of one patch value macro in BIST. Each needs a better test.
 - IR drop, idle power ratio and the peak workload power are not measured yet.
+- The 8-cycle copy limit of the emit merger is built in (a partial beat leaves when the oldest byte ages), but no bench check or RTL assertion shows it, since the read issue is not visible at the ports.
+- Stages are rebuilt by make when an input's date changes, not its content, so a fresh checkout over a kept build folder reruns every stage.
+- The SRAM timing views are typical only, so every figure that rests on them (SRAM paths, macro power) is an estimate; the constraints put 10% derate on them.
