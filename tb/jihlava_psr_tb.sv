@@ -1,5 +1,7 @@
 module jihlava_psr_tb;
 
+  import psr_fault_pkg::*;
+
   // REGISTER MAP
   localparam logic [11:0] ID_ADDRESS            = 12'h000;
   localparam logic [11:0] STATUS_ADDRESS        = 12'h004;
@@ -36,6 +38,12 @@ module jihlava_psr_tb;
   localparam int BIST_CYCLES = 10 * 256 + 16;
   localparam int READY_FALL_EDGES = 6;    // rst_core_n edges before the readies must be low
   localparam int IDLE_CYCLES = 3000;
+  localparam int MESSAGE_INTERVAL_TARGET = 400;
+
+  // A copied byte leaves at most 8 cycles after its buffer read, and no earlier than the cycle
+  // after it, so two beats that share the bytes of one read are at most 7 cycles apart.
+  localparam int COPY_LIMIT_CYCLES = 8;
+  localparam int COPY_SPLIT_GAP = COPY_LIMIT_CYCLES - 1;
 
   // Tasks change inputs this long after the clock edge, because the simulator runs their
   // non-blocking assignments as blocking ones, which would race the design's flops.
@@ -699,6 +707,232 @@ module jihlava_psr_tb;
       fail($sformatf("%s: IDCODE %h, expected %h", what, value, IDCODE_VALUE));
   endtask
 
+  // OWN MESSAGES
+  // Messages built here follow the case's traffic, each with its edit packet and its expected
+  // bytes, so the sink checks them like those of the case.
+  byte unsigned built [$];
+  byte unsigned expected [$];
+  int own_messages = 0;
+  int own_edits = 0;
+
+  function automatic void put_byte(input byte unsigned value);
+    built.push_back(value);
+  endfunction
+
+  // A varint in exactly the given number of bytes, so a padded one when the value is small.
+  function automatic void put_varint(input longint unsigned value, input int length = 0);
+    int count = 0;
+    do begin
+      count++;
+      put_byte(8'(value & 64'h7f) | ((value > 127 || count < length) ? 8'h80 : 8'h00));
+      value >>= 7;
+    end while (value != 0 || count < length);
+  endfunction
+
+  function automatic void put_tag(input longint unsigned field, input int wire_type, input int length = 0);
+    put_varint((field << 3) | longint'(wire_type), length);
+  endfunction
+
+  // Sends the built bytes as one message with its edit packet, and expects the bytes in expected.
+  function automatic void send_built(input logic [3:0] kind, input logic [63:0] packet [$]);
+    int count = built.size();
+    int start = 0;
+    do begin
+      logic [255:0] data = '0;
+      int bytes = (count - start > 32) ? 32 : count - start;
+      bit last = start + 32 >= count;
+      logic [31:0] keep = last ? 32'((64'd1 << bytes) - 64'd1) : '1;
+      for (int i = 0; i < bytes; i++)
+        data[8*i +: 8] = built[start + i];
+      input_source.append({3'b000, last, kind, keep, data});
+      start += 32;
+    end while (start < count);
+
+    foreach (packet[i])
+      edit_source.append({231'd0, i == packet.size() - 1, packet[i]});
+    foreach (expected[i])
+      output_sink.expect_byte(expected[i], kind, 1'b0, i == expected.size() - 1);
+    own_messages++;
+  endfunction
+
+  // The parser's schema lookup, giving a field's path code, or -1 when the field is unknown.
+  function automatic int schema_lookup(input logic [3:0] kind, input int field);
+    int mask = (1 << types[kind][11:8]) - 1;
+    int address = (int'(types[kind][7:0]) + (field & mask)) % 256;
+    if (field > 65535)
+      return -1;
+    for (int hop = 0; hop < 256; hop++) begin
+      if (!schema[address][0])
+        return -1;
+      if (int'(schema[address][16:1]) == field)
+        return address;
+      if (schema[address][31:24] == 8'd0)
+        return -1;
+      address = int'(schema[address][31:24]);
+    end
+    return -1;
+  endfunction
+
+  task automatic run_own_traffic();
+    input_source.release_all();
+    edit_source.release_all();
+    wait_traffic_done();
+    check_counters(int'(counts[0]) + own_messages, int'(counts[1]), int'(counts[2]) + own_edits, 1);
+  endtask
+
+  // Unknown fields with five-byte tags, padded five-byte lengths and ten-byte values, at every
+  // offset from a beat boundary. Each is legal and must come back unchanged and unflagged.
+  task automatic send_long_headers();
+    logic [63:0] empty_packet [$] = '{64'h0};
+    logic [3:0] kind = message_type(0);
+
+    built.delete();
+    for (int k = 0; k < 32; k++) begin
+      put_tag(64'h0200_0000 + 64'(k), 2, 5);
+      put_varint(1, 5);
+      put_byte(8'(k));
+    end
+    expected = built;
+    send_built(kind, empty_packet);
+
+    built.delete();
+    for (int k = 0; k < 48; k++) begin
+      case (k % 4)
+        0: begin
+          put_tag(64'h1fff_fff0 - 64'(k), 2, 5);
+          put_varint(64'(k % 5), 5);
+          for (int i = 0; i < k % 5; i++)
+            put_byte(8'(i + 1));
+        end
+        1: begin
+          put_tag(64'h0300_0000 + 64'(k), 0, 5);
+          put_varint(64'h8000_0000_0000_0000 | 64'(k));
+        end
+        2: begin
+          put_tag(64'h0400_0000 + 64'(k), 1, 5);
+          for (int i = 0; i < 8; i++)
+            put_byte(8'(k + i));
+        end
+        default: begin
+          put_tag(64'h0500_0000 + 64'(k), 5, 5);
+          for (int i = 0; i < 4; i++)
+            put_byte(8'(k * i));
+        end
+      endcase
+    end
+    expected = built;
+    send_built(kind, empty_packet);
+  endtask
+
+  // Twelve blocks, each a known scalar field that a replace makes three bytes longer, a
+  // 40-byte unknown field and eighteen two-byte unknown fields. The replace leaves the long field's
+  // first row straddling two output beats, and the walker takes about one entry a cycle, so the
+  // next row comes well after the copy limit. Each expected byte keeps its input offset in source.
+  localparam int SLOW_BLOCKS = 12;
+  int source [$];
+
+  task automatic send_slow_copy(output int message);
+    logic [63:0] packet [$];
+    logic [63:0] values [$];
+    logic [3:0] kind = 4'd0;
+    int known = -1;
+    int known_code = -1;
+    int unknown = -1;
+    int code;
+
+    for (int t = 0; t < 16 && unknown < 0; t++) begin
+      known = -1;
+      unknown = -1;
+      for (int f = 1; f < 16; f++) begin
+        code = schema_lookup(4'(t), f);
+        if (code < 0 && unknown < 0)
+          unknown = f;
+        if (code >= 0 && known < 0 && schema[code][19:17] == 3'd0) begin
+          known = f;
+          known_code = code;
+        end
+      end
+      if (known < 0)
+        unknown = -1;
+      kind = 4'(t);
+    end
+    message = message_total + own_messages;
+    if (unknown < 0) begin
+      fail("no message type has both a known scalar field and an unknown one below 16");
+      return;
+    end
+
+    built.delete();
+    expected.delete();
+    source.delete();
+    packet = '{64'(SLOW_BLOCKS)};
+    for (int block = 0; block < SLOW_BLOCKS; block++) begin
+      int first;
+
+      put_tag(64'(known), 0);
+      put_byte(8'h05);
+      expected.push_back(built[built.size() - 2]);
+      expected.push_back(8'h80 | 8'(block));
+      expected.push_back(8'h82);
+      expected.push_back(8'h83);
+      expected.push_back(8'h04);
+      repeat (5) source.push_back(-1);
+
+      first = built.size();
+      put_tag(64'(unknown), 2);
+      put_varint(38);
+      for (int i = 0; i < 38; i++)
+        put_byte(8'(block * 38 + i));
+      for (int k = 0; k < 18; k++) begin
+        put_tag(64'(unknown), 0);
+        put_byte(8'(k));
+      end
+      for (int i = first; i < built.size(); i++) begin
+        expected.push_back(built[i]);
+        source.push_back(i);
+      end
+
+      // replace, path length 1, wire type 0, value length 4, field ordinal block
+      packet.push_back(64'd2 | (64'd1 << 2) | (64'(known) << 9) | (64'd4 << 25) | (64'(block) << 45));
+      packet.push_back(64'(known_code));
+      values.push_back({32'h0, 32'h0483_8280 | 32'(block)});
+      repeat (3) values.push_back(64'h0);
+    end
+    foreach (values[i])
+      packet.push_back(values[i]);
+    send_built(kind, packet);
+    own_edits += SLOW_BLOCKS;
+  endtask
+
+  // Two beats that carry neighbouring bytes of one copied row must both leave within the copy
+  // limit of that row's read. Inside one untouched span each row is read once.
+  task automatic check_copy_limit();
+    int splits = 0;
+    longint longest = 0;
+    for (int k = 0; k + 1 < output_sink.log_count; k++) begin
+      int last_byte = output_sink.log_first[k] + output_sink.log_bytes[k] - 1;
+      int next_byte = output_sink.log_first[k + 1];
+      longint gap = output_sink.log_cycle[k + 1] - output_sink.log_cycle[k];
+      if (next_byte >= source.size()) begin
+        fail($sformatf("beat %0d starts at byte %0d, past the %0d bytes expected", k + 1, next_byte, source.size()));
+        break;
+      end
+      if (source[last_byte] >= 0 && source[next_byte] == source[last_byte] + 1
+          && source[last_byte] / 32 == source[next_byte] / 32) begin
+        splits++;
+        if (gap > longest)
+          longest = gap;
+        if (gap > COPY_SPLIT_GAP)
+          fail($sformatf("input row %0d leaves in beats %0d and %0d, %0d cycles apart", source[next_byte] / 32,
+                         k, k + 1, gap));
+      end
+    end
+    $display("copy limit: %0d beats, %0d rows split over two beats, at most %0d cycles apart",
+             output_sink.log_count, splits, longest);
+    if (splits == 0)
+      fail("no copied row was split over two beats, so the copy limit was not exercised");
+  endtask
+
   // TESTS
   task automatic test_traffic();
     load_registers();
@@ -726,6 +960,9 @@ module jihlava_psr_tb;
       start_interval = real'(output_sink.start_cycle[last] - output_sink.start_cycle[first]) / real'(last - first);
       $display("message interval %0.1f core cycles between ends, %0.1f between starts", end_interval, start_interval);
       $display("FIGURE message_interval_cycles %0d", int'($ceil(end_interval)));
+      if (int'($ceil(end_interval)) > MESSAGE_INTERVAL_TARGET)
+        fail($sformatf("message interval %0.1f cycles, above the target of %0d", end_interval,
+                       MESSAGE_INTERVAL_TARGET));
       $display("FIGURE steady_start_ns %0.1f", output_sink.end_time[first] / 1ns);
       $display("FIGURE steady_end_ns %0.1f", output_sink.end_time[last] / 1ns);
     end
@@ -780,6 +1017,23 @@ module jihlava_psr_tb;
     wait_traffic_done();
     check_case_counters();
     check_idle_status(1);
+
+    // COPY LIMIT
+    phase = "copy limit";
+    begin
+      int message;
+      send_slow_copy(message);
+      output_sink.log_message = message;
+      run_own_traffic();
+      check_copy_limit();
+    end
+  endtask
+
+  task automatic test_malformed();
+    test_traffic();
+    phase = "long headers";
+    send_long_headers();
+    run_own_traffic();
   endtask
 
   task automatic test_idle();
@@ -1304,18 +1558,21 @@ module jihlava_psr_tb;
 
     test_traffic();
 
-    phase = "BIST with a fault in u_mem04";
-    psr_fault_pkg::fault_site = "u_mem04";
-    bist_request();
-    start_bist_watch();
-    bist_wait_tap(status);
-    join_bist_watch(busy_cycles);
-    check_bist_duration(busy_cycles);
-    check_bist_results(status, 11'h010);
+    // Each macro in turn gets a stuck-at-one read bit, and BIST must flag that macro alone.
+    for (int macro = 0; macro < 11; macro++) begin
+      phase = $sformatf("BIST with a fault in macro %0d", macro);
+      fault_site = $sformatf("u_mem%02d", macro);
+      bist_request();
+      start_bist_watch();
+      bist_wait_tap(status);
+      join_bist_watch(busy_cycles);
+      check_bist_duration(busy_cycles);
+      check_bist_results(status, 11'(1 << macro));
+    end
 
     // The next run clears the results, and runs on through trst_n.
     phase = "BIST without a fault";
-    psr_fault_pkg::fault_site = "";
+    fault_site = "";
     bist_request();
     start_bist_watch();
     tap.shift_ir(IR_IDCODE, captured);
@@ -1356,7 +1613,7 @@ module jihlava_psr_tb;
       "idle":         test_idle();
       "wake":         test_wake();
       "edits":        test_edits();
-      "malformed":    test_traffic();
+      "malformed":    test_malformed();
       "backpressure": test_backpressure();
       "resets":       test_resets();
       "ahb":          test_ahb();

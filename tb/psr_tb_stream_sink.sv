@@ -42,6 +42,15 @@ module psr_tb_stream_sink (
   int messages_checked = 0;
   int errors = 0;
 
+  // BEAT LOG
+  // Every beat of one chosen message is logged with its cycle and its first byte in the message.
+  localparam int LOG_DEPTH = 512;
+  int log_message = -1;
+  int log_count = 0;
+  longint log_cycle [LOG_DEPTH];
+  int log_first [LOG_DEPTH];
+  int log_bytes [LOG_DEPTH];
+
   // STABILITY
   bit held = 0;
   logic [293:0] held_beat = '0;
@@ -103,6 +112,22 @@ module psr_tb_stream_sink (
       fail($sformatf("%s: the last line does not end a message", path));
     restart(0);
   endtask
+
+  // Expected bytes of a message that the bench builds itself, one byte at a time.
+  function automatic void expect_byte(input logic [7:0] value, input logic [3:0] kind, input bit error,
+                                      input bit last);
+    if (line_count >= DEPTH - 1 || message_count == MAX_MESSAGES) begin
+      fail($sformatf("no room for an expected byte after %0d lines", line_count));
+      return;
+    end
+    lines[line_count] = {kind, error, last, 2'b00, value};
+    line_count++;
+    if (last) begin
+      message_error[message_count] = error;
+      message_count++;
+      message_start[message_count] = line_count;
+    end
+  endfunction
 
   // Messages from this one on are expected again, from their first byte.
   function automatic void restart(input int message);
@@ -193,6 +218,13 @@ module psr_tb_stream_sink (
                      message_start[messages_done + 1] - message_start[messages_done]));
     if (pointer < first_line + bytes && !ends && !tlast)
       pointer = first_line + bytes;
+
+    if (messages_done == log_message && log_count < LOG_DEPTH) begin
+      log_cycle[log_count] = cycle;
+      log_first[log_count] = first_line - message_start[messages_done];
+      log_bytes[log_count] = bytes;
+      log_count++;
+    end
 
     // Resynchronise on tlast, so that one fault gives one report.
     if (tlast) begin

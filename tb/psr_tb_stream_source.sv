@@ -103,6 +103,21 @@ module psr_tb_stream_source (
     rewind(0);
   endtask
 
+  // APPENDED PACKETS
+  // Packets that the bench builds itself follow those of the case file.
+  function automatic void append(input logic [295:0] word);
+    if (word_count >= DEPTH - 1 || packet_count == MAX_PACKETS) begin
+      fail($sformatf("no room for an appended word after %0d words", word_count));
+      return;
+    end
+    words[word_count] = word;
+    word_count++;
+    if (word[last_bit]) begin
+      packet_count++;
+      packet_start[packet_count] = word_count;
+    end
+  endfunction
+
   // REWIND
   // Callers hold enable or abort so that no word is offered while the pointer moves.
   function automatic void rewind(input int packet);
