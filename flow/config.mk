@@ -35,9 +35,9 @@ export FLOP_LIB_FILE = $(subst PLACEHOLDER,L,$(WC_NLDM_DFF_LIB_FILE_T))
 export CLOCK_GATE_MIN_BITS = 4
 
 # FLOORPLAN
-# 1.5:1, sized for 53% utilization after detailed placement: 4,327 sites by 577 rows.
-export CORE_WIDTH = 233.658
-export CORE_HEIGHT = 155.79
+# 1.5:1, sized for 53% utilization after detailed placement: 4,268 sites by 569 rows.
+export CORE_WIDTH = 230.472
+export CORE_HEIGHT = 153.63
 export CORE_MARGIN = 1.08
 export DIE_AREA = $(shell awk 'BEGIN { printf "0 0 %.3f %.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN) }')
 export CORE_AREA = $(shell awk 'BEGIN { printf "%.3f %.3f %.3f %.3f", $(CORE_MARGIN), $(CORE_MARGIN), $(CORE_WIDTH) + $(CORE_MARGIN), $(CORE_HEIGHT) + $(CORE_MARGIN) }')
@@ -56,14 +56,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export SCAN_CHAINS = 32
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+# Large LVT buffers only: the small ones added levels and 40 ps of insertion in the first trees.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
 
 # FINISHING
+# The kit has no layout for the SRAMs, so the GDS holds their abstracts only.
+export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export SKIP_REPORT_METRICS = 1
