@@ -2,19 +2,23 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
 RESULTS := build/flow/results/asap7/jihlava_psr/base
+STAMPS := build/stamps
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+# From the clock tree on, hold repair may use the delay cells (HB1xp67 to HB4xp67), which the
+# platform's *xp* pattern bars with the small logic cells. The other xp cells stay barred.
+DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-RTL := $(wildcard rtl/*.sv)
-SETUP := flow/config.mk Makefile
-CONSTRAINTS := $(wildcard constraints/*)
+ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
+ORFS := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_LATE := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE_LATE)"
 
-.PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function fourstate ci signoff clean picture
+.PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function \
+	fourstate scan-shift cell-mix idle-ratio ci signoff clean picture FORCE
 all: final
 
 synth: $(RESULTS)/1_synth.odb
@@ -25,35 +29,54 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 
+# INPUT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates, so a fresh checkout over
+# a kept build folder starts where the sources differ. Each stamp holds the inputs' checksums and
+# is rewritten only when they change.
+define stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo "$(THREADS) $(DONT_USE) $(DONT_USE_LATE)"; } >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*) flow/synth.tcl flow/config.mk))
+$(eval $(call stamp,floorplan,flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
+$(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/checks.tcl flow/layer_rc.tcl))
+$(eval $(call stamp,place,flow/supplies.tcl))
+$(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
+$(eval $(call stamp,route,flow/config.mk))
+$(eval $(call stamp,final,flow/final.tcl))
+
 # STAGES
 # Each stage is cleaned before it runs, because the flow does not track its hook scripts.
-$(RESULTS)/1_synth.odb: $(RTL) $(CONSTRAINTS) flow/synth.tcl $(SETUP)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/clock_root.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/layer_rc.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place-global.sha256
 	$(ORFS) clean_place
 	$(ORFS) 3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/supplies.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha256
 	$(ORFS) clean_resize
 	$(ORFS) place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl
-	$(ORFS) clean_cts
-	$(ORFS) cts
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
+	$(ORFS_LATE) clean_cts
+	$(ORFS_LATE) cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) clean_route
-	$(ORFS) route
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
+	$(ORFS_LATE) clean_route
+	$(ORFS_LATE) route
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final.tcl
-	$(ORFS) clean_finish
-	$(ORFS) finish
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
+	$(ORFS_LATE) clean_finish
+	$(ORFS_LATE) finish
 
 # CHECKS
 # Keep-outs are judged on legalized cells, so the check reads the detailed placement.
@@ -76,18 +99,39 @@ function:
 fourstate:
 	scripts/fourstate.sh
 
+# LAYOUT CHECKS OF OUR OWN
+scan-shift: $(RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v
+
+cell-mix: $(RESULTS)/6_final.odb
+	openroad -python -exit -no_splash scripts/cell_mix.py --odb $(RESULTS)/6_final.odb
+
+idle-ratio: $(RESULTS)/6_final.odb
+	IDLE_RATIO_COMMAND
+
 # CI: the specification's checks, then the flow through placement with its own checks.
 ci:
 	python3 model/selftest.py
 	$(MAKE) function fourstate
 	$(MAKE) check-floorplan early
 
+# SIGN-OFF
+# Every check runs, whatever an earlier one gave, and the target fails if any of them failed.
+# signoff exits 0 on SIGNOFF OPEN, where every miss is on the pending list.
 signoff: final
-	signoff run signoff/jihlava_psr.toml
+	status=0; \
+	signoff run signoff/jihlava_psr.toml || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) cell-mix || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) idle-ratio || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/flow
+	rm -rf build/flow build/stamps
 
 # PICTURES
-picture: $(RESULTS)/3_place.odb
+picture: $(RESULTS)/6_final.odb
 	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png
+	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/6_final.odb runs/routed.png
