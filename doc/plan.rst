@@ -274,7 +274,7 @@ Utilization counts cells, taps and macros over the core. We size the core from t
      - 18,738
      -
 
-At 53% the content needs a core of 35,360 um2, which at 1.5:1 is 229.3 x 152.9 um. The core below was set the same way on a netlist 3% larger, in whole rows (0.27 um) and whole sites (0.054 um), and we keep it until RTL freeze. A trial clock tree run added 5.5% of cell area in hold buffers, about one point of utilization. The core margin is 1.08 um, four rows.
+The outline was derived at RTL freeze from the detailed placement of the frozen RTL. At 53% the placed content of 18,738 um2 needs a core of 35,354 um2, which at 1.5:1 is 230.285 x 153.523 um. In whole rows (0.27 um) and whole sites (0.054 um) that becomes 569 rows and 4,268 sites. The core margin is 1.08 um, four rows.
 
 .. list-table::
    :header-rows: 1
@@ -282,15 +282,15 @@ At 53% the content needs a core of 35,360 um2, which at 1.5:1 is 229.3 x 152.9 u
    * - Figure
      - Value
    * - Core
-     - 233.658 x 155.790 um (4,327 sites, 577 rows), 36,402 um2
+     - 230.472 x 153.630 um (4,268 sites, 569 rows), 35,407 um2
    * - Die
-     - 235.818 x 157.950 um
+     - 232.632 x 155.790 um
    * - Aspect ratio
      - 1.500
    * - Utilization after detailed placement
-     - 51.5%
+     - 52.9%
 
-The first estimate in the plan (216 x 144 um) assumed 6,000 um2 of cells. Synthesis gave 20% more, and scan and repair add another 12%. SLVT is 10.9% of the cells after synthesis and 6.7% after placement, within the 35% cap. The floorplan check holds the placed design to 53% within two points.
+The first estimate in the plan (216 x 144 um) assumed 6,000 um2 of cells. Synthesis gave 20% more, and scan and repair add another 12%. The clock tree, hold repair and the routing repairs add cells after placement, so utilization at the end of the flow is above 53%. SLVT is 10.9% of the cells after synthesis and 6.7% after placement, within the 35% cap. The floorplan check holds the placed design to 53% within two points.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -416,12 +416,26 @@ Synthesis gates registers that share an enable with the ICG cell (``ICGx1_ASAP7_
 
 ``hclk`` and ``tck`` enter beside ``clk_core`` and clock small domains in the south band (AHB-Lite registers and TAP), so their trees stay short.
 
+Clock tree
+~~~~~~~~~~
+
+The trees are built by OpenROAD's tree builder from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``), with clock wires estimated on M5 and routed on M4 to M7. Before the tree is built:
+
+- the root gate becomes an ``ICGx4``, because the ``ICGx1`` of the RTL drove the whole core tree with a slew of 225 ps,
+- the SRAM clock pins leave the core net, because the builder would put them on a macro tree of their own, clocked well ahead of the registers around them.
+
+Once the tree is built, clock wires over 50 um are buffered, and each SRAM clock pin joins the nearest leaf net of the core tree that drives ungated registers. The scan chains are then reordered along the tree (see Scan). The leaves that hold registers on port paths and arrive more than 25 ps before the mean get one or two ``BUFx2`` in front of their leaf buffer, since port budgets count from the mean clock arrival. Timing repair runs last, on the final tree, with the constraints read again.
+
 The constraints follow the three modes of the plan. The flow times the functional constraints with ``scan_en`` left as a tester input, so that the shift paths get their hold repair at the functional clock. Port budgets count from the mean clock arrival, and the flow reads the constraints again once the tree is built.
 
 Scan
 ~~~~
 
 After the floorplan every flop with a scan twin becomes its scan version (``DFFHQNx1`` to ``SDFHx1``), with SE on ``scan_en``. Synchronizer first stages and the core reset synchronizer keep plain flops, and the TAP's asynchronously reset flops have no scan twin. After global placement the chains are stitched by location: the flops of each clock are walked in sixteen horizontal bands, alternately east and west, the tck flops first, then hclk, then clk_core, and the walk is cut into 32 chains of equal length. A lockup latch (``DLLx1``) on the earlier clock sits wherever a chain changes clock. Each chain end has its own port buffer.
+
+Chains stitched by location alone join flops from branches of the clock tree up to 200 ps apart, which left hold misses on 11,000 scan inputs. After the tree is built, the flops are therefore reordered. The chains keep their ports, lengths and lockup latches. Their content is taken from a walk over the clock leaf nets in the same sixteen bands, and inside a chain each clock's flops run from the latest leaf to the earliest, so a shift path captures no later than it launches, except within one leaf.
+
+``SDFHx1`` has only an inverted output, and a chain inverts at every flop. A chain of odd length (355 flops) therefore puts out the complement of what was shifted in, and one of even length (354) puts it out true. Patterns must allow for this.
 
 .. list-table::
    :header-rows: 1
