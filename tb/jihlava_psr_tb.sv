@@ -40,10 +40,12 @@ module jihlava_psr_tb;
   localparam int IDLE_CYCLES = 3000;
   localparam int MESSAGE_INTERVAL_TARGET = 400;
 
-  // A copied byte leaves at most 8 cycles after its buffer read, and no earlier than the cycle
-  // after it, so two beats that share the bytes of one read are at most 7 cycles apart.
+  // A copied byte leaves at most 8 cycles after its buffer read. Read data comes in the cycle
+  // after the read and then passes the output registers, so no byte leaves earlier than two
+  // cycles after its read, and two beats that share the bytes of one read are at most 6 apart.
   localparam int COPY_LIMIT_CYCLES = 8;
-  localparam int COPY_SPLIT_GAP = COPY_LIMIT_CYCLES - 1;
+  localparam int COPY_EXIT_CYCLES = 2;
+  localparam int COPY_SPLIT_GAP = COPY_LIMIT_CYCLES - COPY_EXIT_CYCLES;
 
   // Tasks change inputs this long after the clock edge, because the simulator runs their
   // non-blocking assignments as blocking ones, which would race the design's flops.
@@ -824,113 +826,234 @@ module jihlava_psr_tb;
     send_built(kind, empty_packet);
   endtask
 
-  // Twelve blocks, each a known scalar field that a replace makes three bytes longer, a
-  // 40-byte unknown field and eighteen two-byte unknown fields. The replace leaves the long field's
-  // first row straddling two output beats, and the walker takes about one entry a cycle, so the
-  // next row comes well after the copy limit. Each expected byte keeps its input offset in source.
-  localparam int SLOW_BLOCKS = 12;
+  // Blocks that leave a copied row split over two output beats while the rest of its span comes
+  // late. A block is 64 input bytes: a known string, empty in the input and replaced by 1 to 29
+  // bytes, a 38-byte unknown field and a run of two-byte unknown fields that the walker takes one a
+  // cycle. The first row of the long field then overflows its beat by the value length, and its
+  // second row follows only when the run ends. In a trickle block the first short fields are
+  // separated by cleared scalars, so each is a copy of its own and bytes join the partial beat
+  // every few cycles. Each expected byte keeps its input offset in source, or -1 when it is
+  // encoded or a value byte.
+  localparam int SLOW_BLOCKS = 16;           // one replace each, as many as a packet holds
+  localparam int SLOW_VALUE_LONGEST = 29;   // a longer value and its two header bytes fill a beat alone
+  localparam int SLOW_RUN = 12;
+  localparam int TRICKLE_BLOCKS = 4;
+  localparam int TRICKLE_FIELDS = 3;
+  localparam int SLOW_MESSAGES = 3;
+
+  int slow_type = -1;
+  int scalar_field = -1;
+  int scalar_code = -1;
+  int string_field = -1;
+  int string_code = -1;
+  int unknown_field = -1;
+
   int source [$];
+  int source_start [SLOW_MESSAGES];
+  int slow_first_message = 0;
+  logic [63:0] descriptors [$];
+  logic [63:0] values [$];
+  int scalar_ordinal = 0;
 
-  task automatic send_slow_copy(output int message);
-    logic [63:0] packet [$];
-    logic [63:0] values [$];
-    logic [3:0] kind = 4'd0;
-    int known = -1;
-    int known_code = -1;
-    int unknown = -1;
+  // A message type with a known scalar, a known string and an unknown field, all below 16.
+  function automatic bit find_slow_fields();
     int code;
-
-    for (int t = 0; t < 16 && unknown < 0; t++) begin
-      known = -1;
-      unknown = -1;
+    for (int t = 0; t < 16; t++) begin
+      scalar_field = -1;
+      string_field = -1;
+      unknown_field = -1;
       for (int f = 1; f < 16; f++) begin
         code = schema_lookup(4'(t), f);
-        if (code < 0 && unknown < 0)
-          unknown = f;
-        if (code >= 0 && known < 0 && schema[code][19:17] == 3'd0) begin
-          known = f;
-          known_code = code;
+        if (code < 0) begin
+          if (unknown_field < 0)
+            unknown_field = f;
+        end else if (schema[code][19:17] == 3'd0 && scalar_field < 0) begin
+          scalar_field = f;
+          scalar_code = code;
+        end else if (schema[code][19:17] == 3'd1 && string_field < 0) begin
+          string_field = f;
+          string_code = code;
         end
       end
-      if (known < 0)
-        unknown = -1;
-      kind = 4'(t);
+      if (scalar_field > 0 && string_field > 0 && unknown_field > 0) begin
+        slow_type = t;
+        return 1;
+      end
     end
-    message = message_total + own_messages;
-    if (unknown < 0) begin
-      fail("no message type has both a known scalar field and an unknown one below 16");
-      return;
+    return 0;
+  endfunction
+
+  // path length 1, so the parent ordinal is ignored
+  function automatic void put_edit(input int op, input int field, input int code, input int wire_type,
+                                   input int value_length, input int ordinal);
+    descriptors.push_back(64'(op) | (64'd1 << 2) | (64'(wire_type) << 6) | (64'(field) << 9)
+                          | (64'(value_length) << 25) | (64'(ordinal) << 45));
+    descriptors.push_back(64'(code));
+  endfunction
+
+  function automatic void expect_encoded(input byte unsigned value);
+    expected.push_back(value);
+    source.push_back(-1);
+  endfunction
+
+  function automatic void expect_copied(input int first);
+    for (int i = first; i < built.size(); i++) begin
+      expected.push_back(built[i]);
+      source.push_back(i);
     end
+  endfunction
+
+  function automatic void put_slow_block(input int block, input int value_length, input int trickle);
+    logic [255:0] value = '0;
+    int first;
+
+    // replaced string
+    put_tag(64'(string_field), 2);
+    put_varint(0);
+    put_edit(2, string_field, string_code, 2, value_length, block);
+    expect_encoded(8'((string_field << 3) | 2));
+    expect_encoded(8'(value_length));
+    for (int i = 0; i < value_length; i++) begin
+      value[8*i +: 8] = 8'(192 + block * 8 + i);
+      expect_encoded(value[8*i +: 8]);
+    end
+    for (int w = 0; w < 4; w++)
+      values.push_back(value[64*w +: 64]);
+
+    // long field
+    first = built.size();
+    put_tag(64'(unknown_field), 2);
+    put_varint(36);
+    for (int i = 0; i < 36; i++)
+      put_byte(8'(block * 36 + i));
+    expect_copied(first);
+
+    // trickle of short copies
+    for (int k = 0; k < trickle; k++) begin
+      first = built.size();
+      put_tag(64'(unknown_field), 0);
+      put_byte(8'(8'h40 + k));
+      expect_copied(first);
+      put_tag(64'(scalar_field), 0);
+      put_byte(8'(k));
+      put_edit(1, scalar_field, scalar_code, 0, 0, scalar_ordinal);
+      scalar_ordinal++;
+    end
+
+    // slow run
+    first = built.size();
+    for (int k = 0; k < SLOW_RUN - 2 * trickle; k++) begin
+      put_tag(64'(unknown_field), 0);
+      put_byte(8'(k));
+    end
+    expect_copied(first);
+  endfunction
+
+  function automatic void send_slow_message(input int blocks, input int value_first, input int value_step,
+                                            input int trickle);
+    logic [63:0] packet [$];
 
     built.delete();
     expected.delete();
-    source.delete();
-    packet = '{64'(SLOW_BLOCKS)};
-    for (int block = 0; block < SLOW_BLOCKS; block++) begin
-      int first;
+    descriptors.delete();
+    values.delete();
+    scalar_ordinal = 0;
+    for (int block = 0; block < blocks; block++)
+      put_slow_block(block, value_first + block * value_step, trickle);
 
-      put_tag(64'(known), 0);
-      put_byte(8'h05);
-      expected.push_back(built[built.size() - 2]);
-      expected.push_back(8'h80 | 8'(block));
-      expected.push_back(8'h82);
-      expected.push_back(8'h83);
-      expected.push_back(8'h04);
-      repeat (5) source.push_back(-1);
-
-      first = built.size();
-      put_tag(64'(unknown), 2);
-      put_varint(38);
-      for (int i = 0; i < 38; i++)
-        put_byte(8'(block * 38 + i));
-      for (int k = 0; k < 18; k++) begin
-        put_tag(64'(unknown), 0);
-        put_byte(8'(k));
-      end
-      for (int i = first; i < built.size(); i++) begin
-        expected.push_back(built[i]);
-        source.push_back(i);
-      end
-
-      // replace, path length 1, wire type 0, value length 4, field ordinal block
-      packet.push_back(64'd2 | (64'd1 << 2) | (64'(known) << 9) | (64'd4 << 25) | (64'(block) << 45));
-      packet.push_back(64'(known_code));
-      values.push_back({32'h0, 32'h0483_8280 | 32'(block)});
-      repeat (3) values.push_back(64'h0);
-    end
+    packet = '{64'(descriptors.size() / 2)};
+    foreach (descriptors[i])
+      packet.push_back(descriptors[i]);
     foreach (values[i])
       packet.push_back(values[i]);
-    send_built(kind, packet);
-    own_edits += SLOW_BLOCKS;
+    send_built(4'(slow_type), packet);
+    own_edits += descriptors.size() / 2;
+  endfunction
+
+  task automatic send_slow_copy();
+    if (!find_slow_fields()) begin
+      fail("no message type has a known scalar, a known string and an unknown field below 16");
+      return;
+    end
+    slow_first_message = message_total + own_messages;
+    source.delete();
+
+    source_start[0] = source.size();
+    send_slow_message(SLOW_BLOCKS, 1, 1, 0);
+    source_start[1] = source.size();
+    send_slow_message(SLOW_VALUE_LONGEST - SLOW_BLOCKS, SLOW_BLOCKS + 1, 1, 0);
+    source_start[2] = source.size();
+    send_slow_message(TRICKLE_BLOCKS, 3, 8, TRICKLE_FIELDS);
   endtask
 
-  // Two beats that carry neighbouring bytes of one copied row must both leave within the copy
-  // limit of that row's read. Inside one untouched span each row is read once.
+  // Inside one span every copied row is read once, so when a row's bytes are split over two
+  // beats, the second beat's bytes were read at least two cycles before the first beat left.
+  // Beats k and k + 1 are such a pair when the last byte of k and the first of k + 1 are
+  // neighbours in one input row. Beat k + 1 was sent for the limit alone when it is partial and
+  // the bytes after it leave more than COPY_SPLIT_GAP cycles after beat k, too late to join it.
   task automatic check_copy_limit();
     int splits = 0;
+    int waited = 0;
+    int smallest = 32;
+    int largest = 0;
+    int sizes = 0;
+    bit size_seen [32];
     longint longest = 0;
+
+    foreach (size_seen[i])
+      size_seen[i] = 0;
     for (int k = 0; k + 1 < output_sink.log_count; k++) begin
-      int last_byte = output_sink.log_first[k] + output_sink.log_bytes[k] - 1;
-      int next_byte = output_sink.log_first[k + 1];
-      longint gap = output_sink.log_cycle[k + 1] - output_sink.log_cycle[k];
-      if (next_byte >= source.size()) begin
-        fail($sformatf("beat %0d starts at byte %0d, past the %0d bytes expected", k + 1, next_byte, source.size()));
+      int message = output_sink.log_message[k] - slow_first_message;
+      int base;
+      int last_byte;
+      int next_byte;
+      int limit;
+      longint gap;
+
+      if (output_sink.log_message[k + 1] != output_sink.log_message[k] || message < 0
+          || message >= SLOW_MESSAGES)
+        continue;
+      base = source_start[message];
+      limit = (message + 1 < SLOW_MESSAGES) ? source_start[message + 1] : source.size();
+      last_byte = base + output_sink.log_first[k] + output_sink.log_bytes[k] - 1;
+      next_byte = base + output_sink.log_first[k + 1];
+      gap = output_sink.log_cycle[k + 1] - output_sink.log_cycle[k];
+      if (next_byte >= limit) begin
+        fail($sformatf("message %0d beat at byte %0d, past the %0d bytes expected", message,
+                       output_sink.log_first[k + 1], limit - base));
         break;
       end
-      if (source[last_byte] >= 0 && source[next_byte] == source[last_byte] + 1
-          && source[last_byte] / 32 == source[next_byte] / 32) begin
-        splits++;
-        if (gap > longest)
-          longest = gap;
-        if (gap > COPY_SPLIT_GAP)
-          fail($sformatf("input row %0d leaves in beats %0d and %0d, %0d cycles apart", source[next_byte] / 32,
-                         k, k + 1, gap));
+      if (source[last_byte] < 0 || source[next_byte] != source[last_byte] + 1
+          || source[last_byte] / 32 != source[next_byte] / 32)
+        continue;
+
+      splits++;
+      if (gap > longest)
+        longest = gap;
+      if (gap > COPY_SPLIT_GAP)
+        fail($sformatf("message %0d: input row %0d leaves in two beats %0d cycles apart, so part of it was held %0d cycles or more",
+                       message, source[next_byte] / 32, gap, gap + COPY_EXIT_CYCLES));
+      if (k + 2 < output_sink.log_count && output_sink.log_message[k + 2] == output_sink.log_message[k]
+          && !output_sink.log_last[k + 1] && output_sink.log_bytes[k + 1] < 32
+          && output_sink.log_cycle[k + 2] - output_sink.log_cycle[k] > COPY_SPLIT_GAP) begin
+        int size = output_sink.log_bytes[k + 1];
+        waited++;
+        if (!size_seen[size])
+          sizes++;
+        size_seen[size] = 1;
+        if (size < smallest)
+          smallest = size;
+        if (size > largest)
+          largest = size;
       end
     end
-    $display("copy limit: %0d beats, %0d rows split over two beats, at most %0d cycles apart",
-             output_sink.log_count, splits, longest);
-    if (splits == 0)
-      fail("no copied row was split over two beats, so the copy limit was not exercised");
+    $display("copy limit: %0d beats, %0d rows split over two beats, held at least %0d cycles",
+             output_sink.log_count, splits, longest + COPY_EXIT_CYCLES);
+    $display("copy limit: %0d partial beats sent for the limit alone, %0d sizes from %0d to %0d bytes",
+             waited, sizes, smallest, largest);
+    if (waited < SLOW_VALUE_LONGEST)
+      fail($sformatf("%0d partial beats were sent for the copy limit alone, expected at least %0d, one for each slow block",
+                     waited, SLOW_VALUE_LONGEST));
   endtask
 
   // TESTS
@@ -1020,13 +1143,10 @@ module jihlava_psr_tb;
 
     // COPY LIMIT
     phase = "copy limit";
-    begin
-      int message;
-      send_slow_copy(message);
-      output_sink.log_message = message;
-      run_own_traffic();
-      check_copy_limit();
-    end
+    send_slow_copy();
+    output_sink.log_from = slow_first_message;
+    run_own_traffic();
+    check_copy_limit();
   endtask
 
   task automatic test_malformed();

@@ -43,13 +43,16 @@ module psr_tb_stream_sink (
   int errors = 0;
 
   // BEAT LOG
-  // Every beat of one chosen message is logged with its cycle and its first byte in the message.
-  localparam int LOG_DEPTH = 512;
-  int log_message = -1;
+  // Every beat from a chosen message on is logged with its message, its cycle and its first
+  // byte in the message.
+  localparam int LOG_DEPTH = 1024;
+  int log_from = -1;
   int log_count = 0;
+  int log_message [LOG_DEPTH];
   longint log_cycle [LOG_DEPTH];
   int log_first [LOG_DEPTH];
   int log_bytes [LOG_DEPTH];
+  bit log_last [LOG_DEPTH];
 
   // STABILITY
   bit held = 0;
@@ -219,10 +222,12 @@ module psr_tb_stream_sink (
     if (pointer < first_line + bytes && !ends && !tlast)
       pointer = first_line + bytes;
 
-    if (messages_done == log_message && log_count < LOG_DEPTH) begin
+    if (log_from >= 0 && messages_done >= log_from && log_count < LOG_DEPTH) begin
+      log_message[log_count] = messages_done;
       log_cycle[log_count] = cycle;
       log_first[log_count] = first_line - message_start[messages_done];
       log_bytes[log_count] = bytes;
+      log_last[log_count] = tlast;
       log_count++;
     end
 
