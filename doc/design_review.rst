@@ -106,7 +106,7 @@ The plan was reviewed against the requirements before design work, and reviewed 
      - serious
      - Packing short segments into full beats broke the 8-cycle copy limit. With alternating 2-byte copied and encoded segments, a copied byte waited until 32 bytes had gathered.
      - The emit merger sends a partial beat before ``tlast`` rather than hold a copied byte past the limit, and ``m_axis_tkeep`` stays contiguous from byte 0.
-     - ``+test=edits`` checks the bytes, ``tkeep`` and boundaries of alternating 2-byte segments. The 8-cycle limit itself cannot be seen at the ports, and no run checks it yet.
+     - ``+test=edits`` checks the bytes, ``tkeep`` and boundaries of alternating 2-byte segments. Its copy-limit phase holds beats that share one buffer read to 6 cycles apart (the 8-cycle limit less the 2-cycle path from read to port), over 33 partial beats that leave for the limit alone. A merger 1 or 2 cycles over the limit cannot be told from a legal design at the ports.
    * - S5
      - serious
      - A modulo by the type's size did not fit the parser loop of decode, schema lookup and next offset at 1 GHz.
