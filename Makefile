@@ -107,7 +107,7 @@ cell-mix: $(RESULTS)/6_final.odb
 	openroad -python -exit -no_splash scripts/cell_mix.py --odb $(RESULTS)/6_final.odb
 
 idle-ratio: $(RESULTS)/6_final.odb
-	IDLE_RATIO_COMMAND
+	python3 scripts/idle_ratio.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef
 
 # CI: the specification's checks, then the flow through placement with its own checks.
 ci:
@@ -132,6 +132,8 @@ clean:
 	rm -rf build/flow build/stamps
 
 # PICTURES
+# The routed picture is the final report's routing view, scaled down.
 picture: $(RESULTS)/6_final.odb
 	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png
-	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/6_final.odb runs/routed.png
+	convert build/flow/reports/asap7/jihlava_psr/base/final_routing.webp.png -resize 1100x -colors 128 \
+		PNG8:runs/routed.png

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure comes from the run named in its row. Setup and hold are the func mode at SS with placement parasitics unless the row says otherwise. A dash means the stage did not produce the figure.
+Every figure comes from the run named in its row. Setup and hold are the func mode at SS with placement parasitics, or global-route parasitics from global route on, unless the row says otherwise. Cell area counts standard cells, without taps, fill and macros. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +60,39 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - -
      - +5.5% hold buffers
      - place-trial
+   * - place, derived outline (flow of fd446bb)
+     - detailed placement
+     - -
+     - -
+     - ideal clocks
+     - not routed
+     - -
+     - 8,035
+     - clock-tree
+   * - clock tree, chains reordered, ICGx4 root
+     - clock tree
+     - +1.4
+     - 0
+     - +5.0
+     - not routed
+     - -
+     - 8,666
+     - clock-tree
+   * - global route
+     - global route
+     - +0.75
+     - 0
+     - +5.0
+     - 0
+     - -
+     - 8,691
+     - clock-tree
+   * - detailed route and sign-off, extracted
+     - GDS
+     - -37.7
+     - -920
+     - -11.0 at FF (-412 in shift before the constraint fix)
+     - 0
+     - 0 from the router; the sign-off deck judged none on its 77 sampled windows
+     - 8,691
+     - signoff-first-pass

@@ -44,6 +44,22 @@ What the trace shows about the chains:
 - Chain 0 carries every ``tck`` flop (61, starting at the TAP instruction register) and every ``hclk`` flop (90) before its ``clk_core`` flops. Its two lockup latches sit at those two changes, each on the earlier clock. No other chain changes clock.
 - The 58 flops off the chains are the synchronizer first stages, the second stage of the core reset synchronizer and the TAP's asynchronously reset flops, as the plan intends. No chain starts or ends on a synchronizer.
 
+Routed netlist
+--------------
+
+After the clock tree the chains are reordered along the leaf nets (see the plan's Scan section), and hold repair puts buffers on SI nets. The check was run again on the routed block's ``6_final.v`` (flow at commit fd446bb, 56,362 cells with signal pins) and passed in 33 s:
+
+.. code-block:: text
+
+   scan flops: 11348, on chains 11348; flops off the chains: 58 (22 DFFASRHQNx1, 36 DFFHQNx1)
+   simulation: 726 shift cycles at 10 ns, seed 20, compile 3 s, run 27 s
+   chain 0: tck to hclk at flop 62 through scan_lockup_0
+   chain 0: hclk to clk_core at flop 152 through scan_lockup_1
+   inverting chains (scan_out is the complement of scan_in): 20 of 32
+   SCAN SHIFT PASS
+
+The lengths, lockups and inversions are those of the placed run, so the reorder kept each chain's length and its clock changes.
+
 Failing inputs
 --------------
 
@@ -74,6 +90,5 @@ The third fault shows that the simulation fails on its own when the trace finds 
 Not checked
 -----------
 
-- The routed netlist. The clock tree and hold repair will add buffers on clock and SI nets, which the trace follows, and the check has to be run again on ``6_final.v``.
 - Shift timing. The simulation has no delays, so setup and hold at 100 MHz, and what the lockup latches gain, are left to the shift mode in sign-off.
 - Capture cycles and the contents of the macros. Only shift is simulated.

@@ -132,8 +132,10 @@ reason = "held stable from before the request until after the acknowledge of the
 
 # POWER
 # Bumps sit at (25 + 50i, 25 + 50j) um, VDD where i + j is even. Each 16 um pad feeds the two straps
-# of its net under it, at three points each.
+# of its net under it, at three points each. Power is averaged while the peak run's messages flow.
 [power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VDD = [
   ["M9", 19.0, 19.0], ["M9", 19.0, 25.0], ["M9", 19.0, 31.0], ["M9", 27.0, 19.0], ["M9", 27.0, 25.0], ["M9", 27.0, 31.0],
   ["M9", 19.0, 119.0], ["M9", 19.0, 125.0], ["M9", 19.0, 131.0], ["M9", 27.0, 119.0], ["M9", 27.0, 125.0], ["M9", 27.0, 131.0],
