@@ -274,7 +274,7 @@ Utilization counts cells, taps and macros over the core. We size the core from t
      - 18,738
      -
 
-The outline was derived at RTL freeze from the detailed placement of the frozen RTL. At 53% the placed content of 18,738 um2 needs a core of 35,354 um2, which at 1.5:1 is 230.285 x 153.523 um. In whole rows (0.27 um) and whole sites (0.054 um) that becomes 569 rows and 4,268 sites. The core margin is 1.08 um, four rows.
+The RTL was frozen at commit 99a4a5e, and the outline was derived from the detailed placement of that RTL. A later RTL change needs a reason from a report, a review or a failing test. At 53% the placed content of 18,738 um2 needs a core of 35,354 um2, which at 1.5:1 is 230.285 x 153.523 um. In whole rows (0.27 um) and whole sites (0.054 um) that becomes 569 rows and 4,268 sites. The core margin is 1.08 um, four rows.
 
 .. list-table::
    :header-rows: 1

@@ -2,27 +2,35 @@
 
 Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow through placement have landed. Clock tree, routing, GDS and the full sign-off run are open (see Open items).
+**Status: not signed off.** The block is routed to GDS and the whole sign-off has run on it once (runs/signoff-first-pass.rst): 19 checks pass, and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 99a4a5e.
+
+## RTL freeze
+
+The RTL was frozen at commit 99a4a5e, and `rtl/` has not changed since. The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (doc/plan.rst, Outline). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | `make function`, `+test=sustained` | 99a4a5e |
-| Bench runs on RTL | all pass | 12 of 12 (17 items) | `make function` | e3dc54a |
-| Mutants caught | 26 of 30 and 14 of 20 | passed, 5 survivors | `make function` | e3dc54a |
-| Line and branch coverage | 90% each | passed | `make function` | e3dc54a |
-| Synthesized cells, PARSER_LANES = 1 | planned 48,000, corrected to 52,000 | 51,766 | runs/synth-parser-lanes.rst | 99a4a5e |
+| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | `make function`, `+test=sustained` | f490e87 |
+| Bench runs on RTL | all pass | 12 of 12 (17 items) | `make function` | f490e87 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, 3 survivors | `make function` | f490e87 |
+| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | `make function` | f490e87 |
+| Bench runs on the synthesized and final netlists, MBIST on every macro and a fault flagged in each | all pass | 24 of 24 | sign-off gatesim, runs/signoff-first-pass.rst | f145934 |
 | Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | e3dc54a |
-| Utilization at the outline | 53% | 51.5% | `make check-floorplan`, runs/place-trial.rst | e3dc54a |
-| Placed setup WNS on clk_core at SS, ideal clocks | no worse than -50 ps | +15.4 ps, TNS 0 | runs/place-trial.rst | e3dc54a |
-| SLVT share of cells | at most 35% | 6.7% placed | runs/place-trial.rst | e3dc54a |
-| Setup and hold in func, shift and mbist at SS and FF | no violation | not run (trial tree: hold -126 ps) | runs/place-trial.rst | |
-| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | not run | | |
+| Scan shift through all 32 chains of the final netlist | every bit | PASS, chains of 354 and 355 | `make scan-shift`, runs/scan-shift.rst | f145934 |
+| Utilization at the outline | 53% | 52.9% placed, 54.8% routed | `make check-floorplan`, runs/clock-tree.rst | f145934 |
+| SLVT share of cells | at most 35% | 6.9% routed | `make cell-mix` | f145934 |
+| Setup in func and mbist at SS | no violation | -37.7 ps, 48 endpoints | runs/signoff-first-pass.rst | f145934 |
+| Hold in func, shift and mbist at SS and FF | no violation | -11.0 ps at FF, 12 endpoints | runs/signoff-first-pass.rst | f145934 |
+| Port registers within 50 ps of the mean clock arrival | every corner | 105 ps at SS, 48 of 756 over | runs/signoff-first-pass.rst | f145934 |
+| Clock-pin slew at TT | at most 60 ps | 94.9 ps, 49 pins | runs/signoff-first-pass.rst | f145934 |
+| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 6.57% VDD, 6.33% VSS at peak | runs/signoff-first-pass.rst, runs/power-grid.rst | f145934 |
+| Power at peak (estimate, SRAMs at their stated figures) | | 73.8 mW | sign-off power | f145934 |
 | Idle to full-load cell power | at most 15% | not run | | |
-| Memory BIST on the final netlist | every macro passes, a failing one is flagged | RTL only (`+test=mbist`, `+test=mbist_fail`) | `make function` | e3dc54a |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on 77 of 384 windows, LVS by connectivity) | runs/signoff-first-pass.rst | f145934 |
 
 ## Using it
 
@@ -32,35 +40,43 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/jihlava_psr.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make signoff` (the whole sign-off on a routed block), `make cases` (regenerates the bench's vectors from the reference model and checks them).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make signoff` (builds to GDS, then runs the whole sign-off and the project's own checks: floorplan, SLVT share, scan shift, four-state and idle ratio), `make picture`, `make cases` (regenerates the bench's vectors from the reference model and checks them). Each stage reruns when the content of its inputs changes, so a new checkout over a kept build folder starts where the sources differ.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, is the project's sign-off. Only SIGNOFF PASS is signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator and Icarus Verilog, as installed on the machine.
 - Python 3.11, standard library only, for the reference model and the project's own checks.
+- ImageMagick's `convert`, for the routed picture only.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `jihlava_psr` |
-| `tb/` | the self-checking testbench, SRAM models with their fault hook, the four-state bench |
+| `tb/` | the self-checking testbench, SRAM models with their fault hook, the four-state and scan shift benches |
 | `model/` | the reference model, the vector generator and its self-test |
 | `tests/cases/` | generated vectors, one folder per bench run |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | synthesis, floorplan, power grid, placement, clock and finishing scripts |
+| `scripts/` | the project's own checks (floorplan, SLVT share, scan shift, four-state, idle ratio) and the layout picture |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification, the floorplan notes and the design review |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Open items
 
-- Clock tree, routing, antenna repair, fill and GDS, then the full sign-off run in every mode at SS, TT and FF.
-- Scan chains are stitched in the flow but the scan shift simulation through every chain is not written yet.
-- The four-state check cannot show a clock gate that is closed during reset, because Icarus treats a clock that moves through X as an edge. Gate-level simulation from random starts (signoff's gatesim) covers that case once a netlist is signed off.
-- Five mutants survive (signoff's bars allow the number): a lane-1 parser payload bit, the index writer's parent code (written into the index and never read back), an AHB address bit held during an ERROR response, the parser's field-past-message-end compare, and the in-range gate of one patch value macro in BIST. Each needs a better test.
-- IR drop, idle power ratio and the peak workload power are not measured yet.
-- The 8-cycle copy limit of the emit merger is built in (a partial beat leaves when the oldest byte ages), but no bench check or RTL assertion shows it, since the read issue is not visible at the ports.
-- Stages are rebuilt by make when an input's date changes, not its content, so a fresh checkout over a kept build folder reruns every stage.
-- The SRAM timing views are typical only, so every figure that rests on them (SRAM paths, macro power) is an estimate; the constraints put 10% derate on them.
+Every miss of the sign-off run stands in `signoff/pending` with its figure. In short:
+
+- Timing: setup -37.7 ps at SS (48 endpoints behind a 66-load repair buffer) and hold -11.0 ps at FF (12 endpoints, mostly SRAM data inputs). The flow repaired with no slew margin, 0 ps of setup margin and 5 ps of hold margin on its own parasitics.
+- Clocks: late port registers up to 105 ps from the mean arrival at SS, and 49 clock pins over 60 ps of slew at TT. The flow delays early port leaves but has no way to make a late one earlier.
+- Slew: 109 pins over 320 ps at SS.
+- IR drop: 6.57% against 2.4% at peak. A denser grid that gives 1.53% and 1.92% on the routed block's power is chosen (runs/power-grid.rst) but not built and routed yet.
+- RTL match: synthesis merges equal registers and leaves some without a name, so sign-off pairs 328 fewer registers than the RTL holds. All outputs are proved equal. The synthesis change is open.
+- The idle to full-load power ratio is not measured yet.
+- The shift constraints timed `rst_core_n` against the ideal clock edge, which gave a false 412 ps hold miss in shift. The constraint now counts from the mean arrival. Our own timing of the routed block with it leaves the same small misses as func, but no sign-off run has read it yet.
+- Three mutants survive (the bars allow them): the index writer's parent code (written into the index and never read back), an AHB address bit held during an ERROR response, and the parser's field-past-message-end compare. Each needs a better test.
+- The copy-limit check cannot tell a merger that holds a byte 9 or 10 cycles from a legal one, because the buffer read is not visible at the ports. The merger's age counter is 3 bits wide, so a COPY_LATENCY above 11 would wrap without warning. The frozen value is 8.
+- The four-state check cannot show a clock gate that is closed during reset, because Icarus treats a clock that moves through X as an edge. Sign-off's gatesim runs the bench on the final netlist from random starts, which covers that case.
+- DRC ran on the 77 of 384 windows that sign-off samples by default, and ASAP7 has no LVS deck or antenna rules, so those passes are weaker than their names.
+- The SRAM timing views are typical only, so every figure that rests on them (SRAM paths, macro power) is an estimate. The constraints put 10% derate on them.
