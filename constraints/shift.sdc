@@ -15,9 +15,10 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/interfaces.tcl
 
 # CORE RESET
-# With test_mode high the tester drives the core reset directly, so rst_core_n is timed as a tester input.
-set_input_delay -clock clk_core -max 2000 [get_ports rst_core_n]
-set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
+# With test_mode high the tester drives the core reset directly, so rst_core_n is timed as a tester
+# input, from the mean clock arrival like the other ports.
+set_input_delay {*}$core -max 2000 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 
 # CLOCK CROSSINGS
 # The three clocks are one tester clock here, so crossings are timed edge to edge. Every scan flop captures

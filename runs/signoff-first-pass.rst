@@ -35,7 +35,7 @@ in 11.5 minutes, and wrote ``runs/signoff.csv``. The verdict was SIGNOFF FAIL: 1
      - nothing failed under their pending rows, which must be removed. Power at peak 73.8 mW
    * - slack
      - open
-     - setup -37.7 ps at SS, hold -1.1 ps at SS and -11.0 ps at FF in func, shift hold -412 ps
+     - setup -37.7 ps at SS, hold -1.1 ps at SS and -11.0 ps at FF in func, shift hold -412 ps (-11.0 ps with the shift constraint fixed)
    * - ir
      - open
      - 6.57% on VDD, 6.33% on VSS (at most 2.4%)
@@ -69,7 +69,7 @@ Hold
 
 In func and mbist one scan input (``scan_in[29]``) misses by 1.1 ps at SS, and at FF 12 endpoints miss by up to 11.0 ps, most of them SRAM data inputs (``u_mem07.u_ram/wd_in[15]``). The flow repaired hold with a margin of 5 ps on its own parasitics.
 
-The shift mode missed by 412 ps on 1,751 endpoints, every one of them from ``rst_core_n``. The shift constraints timed that port against the ideal clock edge, while every other port counts from the mean clock arrival, so its hold check saw the whole insertion delay. The constraint now uses the mean arrival like the others. Timed again on the same database with our own OpenSTA session (the sign-off parasitics and libraries, ``constraints/shift.sdc``), the shift mode has 1 hold miss at SS (``scan_in``, 1.1 ps) and 13 at FF (11.0 ps at worst), the same ones as in func.
+The shift mode missed by 412 ps on 1,751 endpoints, every one of them from ``rst_core_n``. The shift constraints timed that port against the ideal clock edge, while every other port counts from the mean clock arrival, so its hold check saw the whole insertion delay. The constraint now uses the mean arrival like the others. Sign-off's timing checks alone (``--only slack,clocks,electrical,sdc,constrained,exceptions``) then ran on the same database with it. The shift mode has 1 hold miss at SS (``scan_in[29]``, 1.1 ps), 1 at TT (``rst_core_n``, 1.1 ps) and 13 at FF (11.0 ps at worst), close to those of func, and the sdc, constrained and exceptions checks still pass.
 
 Clocks
 ------
