@@ -1,7 +1,7 @@
 Power grid and static IR drop
 =============================
 
-The first full sign-off run on the routed block (see signoff-first-pass) measured a static drop of 6.57% on VDD and 6.33% on VSS at the peak workload (73.8 mW), against the limit of 2.4% at peak, which is 3% at 1.25 times peak. Every part of the core dropped by 2 to 5%, so the grid as a whole was too weak, not one corner of it:
+The first full sign-off run on the routed block (run record "First full sign-off run") measured a static drop of 6.57% on VDD and 6.33% on VSS at the peak workload (73.8 mW), against the limit of 2.4% at peak, which is 3% at 1.25 times peak. Every part of the core dropped by 2 to 5%, so the grid as a whole was too weak, not one corner of it:
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure comes from the run named in its row. Setup and hold are the func mode at SS with placement parasitics, or global-route parasitics from global route on, unless the row says otherwise. Cell area counts standard cells, without taps, fill and macros. A dash means the stage did not produce the figure.
+Every figure comes from the run named in its row, and the last column names the run record by its title. Setup and hold are the func mode at SS with placement parasitics, or global-route parasitics from global route on, unless the row says otherwise. Cell area counts standard cells, without taps, fill and macros. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - -
      - -
      - 7,237
-     - synth-parser-lanes
+     - Parser lanes from the first synthesis counts
    * - synth, PARSER_LANES = 1
      - synthesis
      - -
@@ -32,7 +32,7 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - -
      - -
      - 6,911
-     - synth-parser-lanes
+     - Parser lanes from the first synthesis counts
    * - synth, PARSER_LANES = 3
      - synthesis
      - -
@@ -41,7 +41,7 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - -
      - -
      - 7,644
-     - synth-parser-lanes
+     - Parser lanes from the first synthesis counts
    * - place, PARSER_LANES = 1
      - detailed placement
      - +15.4
@@ -50,7 +50,7 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - not routed
      - -
      - 8,036
-     - place-trial
+     - Trial placement at 1.0 GHz
    * - cts trial, PARSER_LANES = 2
      - clock tree
      - -108
@@ -59,7 +59,7 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - not routed
      - -
      - +5.5% hold buffers
-     - place-trial
+     - Trial placement at 1.0 GHz
    * - place, derived outline (flow of fd446bb)
      - detailed placement
      - -
@@ -68,7 +68,7 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - not routed
      - -
      - 8,035
-     - clock-tree
+     - Clock tree and hold
    * - clock tree, chains reordered, ICGx4 root
      - clock tree
      - +1.4
@@ -77,7 +77,7 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - not routed
      - -
      - 8,666
-     - clock-tree
+     - Clock tree and hold
    * - global route
      - global route
      - +0.75
@@ -86,7 +86,7 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - 0
      - -
      - 8,691
-     - clock-tree
+     - Clock tree and hold
    * - detailed route and sign-off, extracted
      - GDS
      - -37.7
@@ -95,4 +95,4 @@ Every figure comes from the run named in its row. Setup and hold are the func mo
      - 0
      - 0 from the router; the sign-off deck judged none on its 77 sampled windows
      - 8,691
-     - signoff-first-pass
+     - First full sign-off run

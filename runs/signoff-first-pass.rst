@@ -74,7 +74,7 @@ The shift mode missed by 412 ps on 1,751 endpoints, every one of them from ``rst
 Clocks
 ------
 
-- 48 of the 756 port registers sit more than 50 ps from the mean clock arrival at SS, at up to 105 ps (``u_edit_path.edit_size[140]`` at 554 ps against a mean of 449 ps). At FF one register is over, by 10 ps. The early port leaves were delayed in the flow (see clock-tree), but nothing was done for the late ones.
+- 48 of the 756 port registers sit more than 50 ps from the mean clock arrival at SS, at up to 105 ps (``u_edit_path.edit_size[140]`` at 554 ps against a mean of 449 ps). At FF one register is over, by 10 ps. The early port leaves were delayed in the flow (run record "Clock tree and hold", Port registers and the root gate), but nothing was done for the late ones.
 - 49 clock pins have more than 60 ps of slew at TT, at up to 94.9 ps. The worst is a leaf net of 11 registers below a clock gate, 35 x 11 um across and routed on M4, whose ``BUFx12`` driver switches in 17 ps.
 
 Slew
@@ -85,7 +85,7 @@ Slew
 IR drop
 -------
 
-The drop was 2 to 5% over most of the core, so the grid was too weak as a whole. The power-grid record gives the study that followed.
+The drop was 2 to 5% over most of the core, so the grid was too weak as a whole. The run record "Power grid and static IR drop" gives the study that followed.
 
 RTL match
 ---------
