@@ -29,7 +29,7 @@ The RTL was frozen at commit 99a4a5e, and `rtl/` has not changed since. The outl
 | Clock-pin slew at TT | at most 60 ps | 94.9 ps, 49 pins | runs/signoff-first-pass.rst | f145934 |
 | Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 6.57% VDD, 6.33% VSS at peak | runs/signoff-first-pass.rst, runs/power-grid.rst | f145934 |
 | Power at peak (estimate, SRAMs at their stated figures) | | 73.8 mW | sign-off power | f145934 |
-| Idle to full-load cell power | at most 15% | not run | | |
+| Idle to full-load cell power, TT, from the bench's idle and peak runs | at most 15% | 2.4% (0.310 mW against 12.750 mW) | `make idle-ratio`, run record "Idle to full-load cell power" | f145934 |
 | DRC and LVS | no error beyond a stock block's | pass (DRC on 77 of 384 windows, LVS by connectivity) | runs/signoff-first-pass.rst | f145934 |
 
 ## Using it
@@ -73,7 +73,6 @@ Every miss of the sign-off run stands in `signoff/pending` with its figure. In s
 - Slew: 109 pins over 320 ps at SS.
 - IR drop: 6.57% against 2.4% at peak. A denser grid that gives 1.53% and 1.92% on the routed block's power is chosen (runs/power-grid.rst) but not built and routed yet.
 - RTL match: synthesis merges equal registers and leaves some without a name, so sign-off pairs 328 fewer registers than the RTL holds. All outputs are proved equal. The synthesis change is open.
-- The idle to full-load power ratio is not measured yet.
 - The shift constraints timed `rst_core_n` against the ideal clock edge, which gave a false 412 ps hold miss in shift. The constraint now counts from the mean arrival. Our own timing of the routed block with it leaves the same small misses as func, but no sign-off run has read it yet.
 - Three mutants survive (the bars allow them): the index writer's parent code (written into the index and never read back), an AHB address bit held during an ERROR response, and the parser's field-past-message-end compare. Each needs a better test.
 - The copy-limit check cannot tell a merger that holds a byte 9 or 10 cycles from a legal one, because the buffer read is not visible at the ports. The merger's age counter is 3 bits wide, so a COPY_LATENCY above 11 would wrap without warning. The frozen value is 8.
