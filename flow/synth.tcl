@@ -2,9 +2,18 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# Arrays are mapped to flops before synthesis, because the memory passes drop constant data bits and
+# renumber the rest, and the words' flops would then no longer carry the RTL's bit names. Reads past
+# the last word of an array whose depth is not a power of two are left undefined.
+memory_collect
+memory_map
+setundef -undriven -undef
+
 # GENERIC SYNTHESIS
+# State machines keep the RTL's encoding, so that every state flop still has its RTL name.
 set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -run :fine -nofsm {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 
 chformal -remove
