@@ -412,6 +412,8 @@ Clocking
 
 ``clk_core`` enters at the south centre. The root clock gate and its enable flop are fixed on the second row beside the pin before placement, so the tree starts at the pin and the enable logic of the clock island is pulled towards it. The enable flop collects registered busy flags from every unit, so its fan-in stays one level deep however far the units sit.
 
+Register arrays are mapped to flops before synthesis proper, and state machines keep the encoding of the RTL. Yosys's memory passes otherwise drop constant bits of an array and renumber the rest, and its state machine pass recodes nine machines one-hot, so that sign-off's match of the netlist against the RTL paired 328 registers too few. With both changes every register pairs with its RTL name, and synthesis gives 56 cells fewer.
+
 Synthesis gates registers that share an enable with the ICG cell (``ICGx1_ASAP7_75t_R``), four bits or more to a gate. A register whose synchronous reset overrides its enable is first rewritten so that the enable is also high during reset, which keeps every local gate open in reset. The netlist has 204 local gates beside the root gate, in front of 11,406 flops. Synthesis ties the test enable of these gates low, and the scan step moves it to ``scan_en``, as in the root gate.
 
 ``hclk`` and ``tck`` enter beside ``clk_core`` and clock small domains in the south band (AHB-Lite registers and TAP), so their trees stay short.
@@ -424,7 +426,7 @@ The trees are built by OpenROAD's tree builder from LVT buffers (``BUFx4``, ``BU
 - the root gate becomes an ``ICGx4``, because the ``ICGx1`` of the RTL drove the whole core tree with a slew of 225 ps,
 - the SRAM clock pins leave the core net, because the builder would put them on a macro tree of their own, clocked well ahead of the registers around them.
 
-Once the tree is built, clock wires over 50 um are buffered, and each SRAM clock pin joins the nearest leaf net of the core tree that drives ungated registers. The scan chains are then reordered along the tree (see Scan). The leaves that hold registers on port paths and arrive more than 25 ps before the mean get one or two ``BUFx2`` in front of their leaf buffer, since port budgets count from the mean clock arrival. Timing repair runs last, on the final tree, with the constraints read again.
+Once the tree is built, each SRAM clock pin joins the nearest leaf net of the core tree that drives ungated registers, and clock wires over 50 um are then buffered, the SRAM ones included. The scan chains are then reordered along the tree (see Scan). The leaves that hold registers on port paths and arrive more than 25 ps before the mean get one or two ``BUFx2`` in front of their leaf buffer, since port budgets count from the mean clock arrival. Timing repair runs last, on the final tree, with the constraints read again. Every repair keeps 30 ps of setup margin, 15 ps of hold margin and 20% of slew and capacitance margin, since extraction after detailed routing took about 40 ps of setup, 15 ps of hold at FF and 20% of slew from the flow's estimates in the first sign-off run.
 
 The constraints follow the three modes of the plan. The flow times the functional constraints with ``scan_en`` left as a tester input, so that the shift paths get their hold repair at the functional clock. Port budgets count from the mean clock arrival, and the flow reads the constraints again once the tree is built.
 
@@ -474,33 +476,35 @@ Supply comes from bumps at a 50 um pitch, centred at (25 + 50i, 25 + 50j) um fro
      - down to the rails
    * - M5 over SRAMs
      - vertical
-     - 0.12
-     - 5.4
+     - 0.312
+     - 2.7
      - to the M4 supply rails of each macro
    * - M6
      - horizontal
      - 0.288
-     - 10.8
+     - 5.4
      - mesh
    * - M7
      - vertical
-     - 0.288
-     - 21.6
+     - 0.544
+     - 5.4
      - mesh
    * - M8
      - horizontal
      - 1.6
-     - 50, four straps at 4.0
-     - under each bump row
+     - 50, four straps at 4.0, and a pair every 12.5 between
+     - under each bump row and between the rows
    * - M9
      - vertical
      - 1.6
-     - 50, four straps at 4.0
-     - under each bump column, block pins
+     - 50, four straps at 4.0, and a pair every 12.5 between
+     - under each bump column and between the columns, block pins
 
 The straps under a bump column (or row) are VDD, VSS, VDD, VSS at 6 um below the bump centre, 2 um below, 2 um above and 6 um above it. Every pad therefore covers two straps of its own net. The deck allows at most 2 um of width on M8 and M9, and pdngen drops straps of one group that stand closer than about 2.4 um, so four straps of 1.6 um with 2.4 um gaps is the densest group under a 16 um pad. Sign-off feeds each net at three points on each of its two straps under each of its pads.
 
-M5 to M7 are kept narrow and far apart because the emit merger's rotators and the 256-bit buffer buses need their tracks. The M5 straps take 4% of the M5 tracks, M6 7% and M7 4%. Signals route on M1 to M7, and M8 and M9 carry the grid only.
+Between the bump groups, a VDD and a VSS strap stand 2 um either side of 12.5, 37.5 and 50 um past each bump, so that a pair of straps lies every 12.5 um on both layers. They feed the corners of the die that lie far from a bump of their net, such as the top-left SRAM for VSS.
+
+The first grid had M6 at 10.8 um and M7 at 21.6 um, and dropped 6.6% at peak, because M6 and M7 carry the current sideways from the bump straps. The grid study in the run records sized the present one at 1.5% on VDD and 1.9% on VSS on the same layout, against the 2.4% that the limit leaves at peak. M5 stays narrow because the emit merger's rotators and the 256-bit buffer buses need its tracks. The straps block about 4% of the M5 tracks, 14% of M6 and 24% of M7, where the routed block used 15% of M6 and 2% of M7 for signals. Signals route on M1 to M7, and M8 and M9 carry the grid only.
 
 The via arrays between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the default arrays break the deck's cut spacing. The platform gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm a square for its own grid checks.
 

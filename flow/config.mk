@@ -62,7 +62,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 5
+# Extracted parasitics at sign-off read about 40 ps worse in setup and 15 ps worse in hold at FF
+# than the flow's estimates, and 109 pins had slews 20% over the limit.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -1,9 +1,11 @@
-# LONG LEAF WIRES
-# Some leaf buffers sit 60 um or more from their driver, and the slew on that wire made their
-# registers up to 80 ps late. Clock wires longer than 50 um are buffered.
+# SRAM CLOCKS AND LONG CLOCK WIRES
+# The SRAM clock pins join the register tree first, since their leaf drivers stand up to 76 um away.
+# Leaf buffers 60 um from their driver made registers up to 80 ps late, so clock wires longer than
+# 50 um are buffered. A limit of 30 um added 503 buffers and doubled the hold misses.
+source $::env(FLOW_DIR)/sram_clocks.tcl
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 
-source $::env(FLOW_DIR)/sram_clocks.tcl
 source $::env(FLOW_DIR)/scan_reorder.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
 global_connect

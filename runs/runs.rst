@@ -96,3 +96,30 @@ Every figure comes from the run named in its row, and the last column names the 
      - 0 from the router; the sign-off deck judged none on its 77 sampled windows
      - 8,691
      - First full sign-off run
+   * - second pass: denser grid, repair margins, clock tree
+     - clock tree
+     - +30.1
+     - 0
+     - -3.0 (one endpoint)
+     - not routed
+     - -
+     - -
+     - Second pass: denser grid and repair margins
+   * - second pass: global route
+     - global route
+     - +30.1
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - Second pass: denser grid and repair margins
+   * - second pass: detailed route, stopped
+     - detailed route, seventh pass
+     - -
+     - -
+     - -
+     - 0
+     - 10 router violations left
+     - -
+     - Second pass: denser grid and repair margins

@@ -4,11 +4,11 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 ![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The block is routed to GDS and the whole sign-off has run on it once (runs/signoff-first-pass.rst): 19 checks pass, and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 99a4a5e.
+**Status: not signed off.** The block is routed to GDS and the whole sign-off has run on it once (run record "First full sign-off run"): 19 checks pass, and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 99a4a5e. The flow has since gained a denser power grid, repair margins and a synthesis change for the RTL match. A build with the first two was still in detailed routing, with 10 violations left, when it was stopped (run record "Second pass: denser grid and repair margins"), so every sign-off figure below still comes from the flow of commit f145934.
 
 ## RTL freeze
 
-The RTL was frozen at commit 99a4a5e, and `rtl/` has not changed since. The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (doc/plan.rst, Outline). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 99a4a5e, and `rtl/` has not changed since. The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -18,19 +18,19 @@ The RTL was frozen at commit 99a4a5e, and `rtl/` has not changed since. The outl
 | Bench runs on RTL | all pass | 12 of 12 (17 items) | `make function` | f490e87 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, 3 survivors | `make function` | f490e87 |
 | Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | `make function` | f490e87 |
-| Bench runs on the synthesized and final netlists, MBIST on every macro and a fault flagged in each | all pass | 24 of 24 | sign-off gatesim, runs/signoff-first-pass.rst | f145934 |
+| Bench runs on the synthesized and final netlists, MBIST on every macro and a fault flagged in each | all pass | 24 of 24 | sign-off gatesim, run record "First full sign-off run" | f145934 |
 | Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | e3dc54a |
-| Scan shift through all 32 chains of the final netlist | every bit | PASS, chains of 354 and 355 | `make scan-shift`, runs/scan-shift.rst | f145934 |
-| Utilization at the outline | 53% | 52.9% placed, 54.8% routed | `make check-floorplan`, runs/clock-tree.rst | f145934 |
+| Scan shift through all 32 chains of the final netlist | every bit | PASS, chains of 354 and 355 | `make scan-shift`, run record "Scan shift through every chain" | f145934 |
+| Utilization at the outline | 53% | 52.9% placed, 54.8% routed | `make check-floorplan`, run record "Clock tree and hold" | f145934 |
 | SLVT share of cells | at most 35% | 6.9% routed | `make cell-mix` | f145934 |
-| Setup in func and mbist at SS | no violation | -37.7 ps, 48 endpoints | runs/signoff-first-pass.rst | f145934 |
-| Hold in func, shift and mbist at SS and FF | no violation | -11.0 ps at FF, 12 endpoints | runs/signoff-first-pass.rst | f145934 |
-| Port registers within 50 ps of the mean clock arrival | every corner | 105 ps at SS, 48 of 756 over | runs/signoff-first-pass.rst | f145934 |
-| Clock-pin slew at TT | at most 60 ps | 94.9 ps, 49 pins | runs/signoff-first-pass.rst | f145934 |
-| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 6.57% VDD, 6.33% VSS at peak | runs/signoff-first-pass.rst, runs/power-grid.rst | f145934 |
+| Setup in func and mbist at SS | no violation | -37.7 ps, 48 endpoints | run record "First full sign-off run" | f145934 |
+| Hold in func, shift and mbist at SS and FF | no violation | -11.0 ps at FF, 12 endpoints | run record "First full sign-off run" | f145934 |
+| Port registers within 50 ps of the mean clock arrival | every corner | 105 ps at SS, 48 of 756 over | run record "First full sign-off run" | f145934 |
+| Clock-pin slew at TT | at most 60 ps | 94.9 ps, 49 pins | run record "First full sign-off run" | f145934 |
+| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 6.57% VDD, 6.33% VSS at peak | run records "First full sign-off run" and "Power grid and static IR drop" | f145934 |
 | Power at peak (estimate, SRAMs at their stated figures) | | 73.8 mW | sign-off power | f145934 |
 | Idle to full-load cell power, TT, from the bench's idle and peak runs | at most 15% | 2.4% (0.310 mW against 12.750 mW) | `make idle-ratio`, run record "Idle to full-load cell power" | f145934 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 77 of 384 windows, LVS by connectivity) | runs/signoff-first-pass.rst | f145934 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on 77 of 384 windows, LVS by connectivity) | run record "First full sign-off run" | f145934 |
 
 ## Using it
 
@@ -68,14 +68,14 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 
 Every miss of the sign-off run stands in `signoff/pending` with its figure. In short:
 
-- Timing: setup -37.7 ps at SS (48 endpoints behind a 66-load repair buffer) and hold -11.0 ps at FF (12 endpoints, mostly SRAM data inputs). The flow repaired with no slew margin, 0 ps of setup margin and 5 ps of hold margin on its own parasitics.
+- Timing: setup -37.7 ps at SS (48 endpoints behind a 66-load repair buffer) and hold -11.0 ps at FF (12 endpoints, mostly SRAM data inputs). That flow repaired with no slew margin, 0 ps of setup margin and 5 ps of hold margin on its own parasitics. The flow now keeps 30 ps, 15 ps and 20%, which gave +30.1 ps of setup and +15.0 ps of hold at global route in the second pass.
 - Clocks: late port registers up to 105 ps from the mean arrival at SS, and 49 clock pins over 60 ps of slew at TT. The flow delays early port leaves but has no way to make a late one earlier.
 - Slew: 109 pins over 320 ps at SS.
-- IR drop: 6.57% against 2.4% at peak. A denser grid that gives 1.53% and 1.92% on the routed block's power is chosen (runs/power-grid.rst) but not built and routed yet.
-- RTL match: synthesis merges equal registers and leaves some without a name, so sign-off pairs 328 fewer registers than the RTL holds. All outputs are proved equal. The synthesis change is open.
+- IR drop: 6.57% against 2.4% at peak. The flow now builds a denser grid, which solves to 1.53% and 1.92% on the first pass's layout and power (run record "Power grid and static IR drop"), but no block with it has been routed to the end yet.
+- RTL match: Yosys recoded nine state machines one-hot and renumbered the bits of register arrays, so sign-off paired 328 fewer registers than the RTL holds. All outputs are proved equal. The flow now maps arrays to flops first and keeps the RTL's state encoding, which passes the rtl check on the synthesized and the placed netlists and gives 56 cells fewer. It has not been built to GDS yet.
 - The shift constraints timed `rst_core_n` against the ideal clock edge, which gave a false 412 ps hold miss in shift. The constraint now counts from the mean arrival. Our own timing of the routed block with it leaves the same small misses as func, but no sign-off run has read it yet.
 - Three mutants survive (the bars allow them): the index writer's parent code (written into the index and never read back), an AHB address bit held during an ERROR response, and the parser's field-past-message-end compare. Each needs a better test.
 - The copy-limit check cannot tell a merger that holds a byte 9 or 10 cycles from a legal one, because the buffer read is not visible at the ports. The merger's age counter is 3 bits wide, so a COPY_LATENCY above 11 would wrap without warning. The frozen value is 8.
 - The four-state check cannot show a clock gate that is closed during reset, because Icarus treats a clock that moves through X as an edge. Sign-off's gatesim runs the bench on the final netlist from random starts, which covers that case.
-- DRC ran on the 77 of 384 windows that sign-off samples by default, and ASAP7 has no LVS deck or antenna rules, so those passes are weaker than their names.
+- DRC ran on the 77 of 384 windows that sign-off samples by default. Two more runs of the drc check alone, with seeds 2 and 3, passed on other samples of the same GDS. ASAP7 has no LVS deck or antenna rules, so those passes are weaker than their names.
 - The SRAM timing views are typical only, so every figure that rests on them (SRAM paths, macro power) is an estimate. The constraints put 10% derate on them.
