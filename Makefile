@@ -17,8 +17,13 @@ DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_PORT_TARGET ?= 30
-# Hold that the swaps leave negative gets buffers and a new detailed route of the whole block.
-ECO_HOLD_BUFFERS ?= 1
+# With 1, clock pins over the slew figure get a buffer and hold that the swaps leave negative gets
+# buffers, and the detailed router runs over the whole block again. That run stopped with DRT-1231
+# on the third pass's block, so it is off.
+ECO_NEW_CELLS ?= 0
+# Register clock pins over this slew at the typical corner, in ps, get a buffer of their own
+# (sign-off's limit is 60).
+ECO_CLOCK_SLEW ?= 57
 
 ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
@@ -55,7 +60,7 @@ $(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_st
 $(eval $(call stamp,place,flow/supplies.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
 $(eval $(call stamp,route,flow/config.mk))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/layer_rc.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/layer_rc.tcl))
 $(eval $(call stamp,final,flow/final.tcl))
 
 # STAGES
@@ -90,7 +95,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_detailed.odb $(STAMPS)/eco.sha256
 	cp $(RESULTS)/5_2_detailed.odb $@
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS)
+		ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
+		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	touch $@
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
@@ -187,7 +193,7 @@ ci:
 # signoff exits 0 on SIGNOFF OPEN, where every miss is on the pending list.
 signoff: final
 	status=0; \
-	signoff run signoff/jihlava_psr.toml || status=1; \
+	signoff run signoff/jihlava_psr.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) cell-mix || status=1; \
 	$(MAKE) clock-tree || status=1; \

@@ -23,10 +23,13 @@ proc eco_worst_slack {kind} {
   return $worst
 }
 
-proc extracted_slack {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco.spef
+# The database file is extracted by a separate OpenROAD (flow/eco_extract.tcl), and the SPEF is read
+# here for both corners. Swaps of threshold flavour keep every wire, so one extraction serves them.
+proc extracted_slack {odb} {
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_eco.spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
   }
@@ -37,7 +40,7 @@ proc extracted_slack {} {
 }
 
 # CHECK
-lassign [extracted_slack] setup hold
+lassign [extracted_slack $::env(RESULTS_DIR)/5_route.odb] setup hold
 source $::env(FLOW_DIR)/eco_clock.tcl
 set setup [eco_worst_slack max]
 set hold [eco_worst_slack min]
@@ -51,11 +54,16 @@ if {$setup < $setup_margin} {
 if {$hold < $hold_margin} {
   source $::env(FLOW_DIR)/eco_hold.tcl
 }
-# With ECO_HOLD_BUFFERS = 0 the block is written as the swaps leave it, since a buffer ECO routes the
-# whole block again.
-if {$hold >= 0 || !$::env(ECO_HOLD_BUFFERS)} {
+# Edits that need new cells (flow/eco_edits.tcl) route the changed nets again, as hold buffers do.
+# Without new cells (none needed, or ECO_NEW_CELLS = 0), the block is written as the swaps leave it.
+source $::env(FLOW_DIR)/eco_edits.tcl
+set targets [eco_edit_targets]
+if {!$::env(ECO_NEW_CELLS) || ([llength $targets] == 0 && $hold >= 0)} {
+  if {[llength $targets] > 0} {
+    utl::warn FLW 989 "[llength $targets] clock pins left over the slew figure (ECO_NEW_CELLS = 0)"
+  }
   if {$hold < 0} {
-    utl::warn FLW 999 [format "Hold slack %.1f ps left without buffers (ECO_HOLD_BUFFERS = 0)" $hold]
+    utl::warn FLW 999 [format "Hold slack %.1f ps left without buffers (ECO_NEW_CELLS = 0)" $hold]
   } else {
     utl::info FLW 991 "No hold buffers needed"
   }
@@ -64,8 +72,8 @@ if {$hold >= 0 || !$::env(ECO_HOLD_BUFFERS)} {
   exit
 }
 
-# HOLD BUFFERS
-# What the swaps leave is repaired with buffers. Cells that exist now stay where they are. Only new
+# NEW CELLS AND HOLD BUFFERS
+# The edits' cells go in, and what the swaps leave of hold is repaired with buffers. Cells that exist now stay where they are. Only new
 # buffers are legalized, and only their nets are routed again, though detailed routing still takes
 # most of an hour.
 exec cp $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
@@ -81,6 +89,7 @@ foreach inst [$block getInsts] {
 # however they were given back, so setup gets the threshold swaps alone.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+set edited_nets [eco_edits $targets]
 if {$hold < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 }
@@ -114,6 +123,13 @@ foreach inst $changed {
     }
   }
 }
+foreach name $edited_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 993 "Edited net $name not found"
+  }
+  dict set nets $name $net
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -122,12 +138,22 @@ dict for {name net} $nets {
 }
 utl::info FLW 992 "[llength $changed] cells new or resized, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_end.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# The router gets the flow's own arguments, as in its detailed-route step.
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
 
 # FINISH
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-lassign [extracted_slack] setup hold
-report_tns
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+lassign [extracted_slack $::env(RESULTS_DIR)/5_route.odb] setup hold
+report_tns

@@ -92,3 +92,42 @@ while {$offset > $port_target && $swapped < 60} {
 }
 utl::info FLW 997 [format "%d clock cells swapped to SLVT, latest port register %s at %+.1f ps" \
   $swapped [get_full_name $pin] $offset]
+
+# THE RESET SYNCHRONIZER IN SHIFT
+# In shift the tester drives rst_core_n as a clocked input, counted from the mean clock arrival with a
+# minimum of 0, into the first stage of the reset synchronizer. That flop is clocked through the chain
+# of delay buffers that the tree builder put in front of the ungated island: in the third pass it sat
+# 50 ps after the mean at SS and 33 ps at FF, and its hold missed by 14.6 and 17.0 ps. The flow times
+# func only, where that port has no hold check, so no stage before this one sees the path. Every LVT or
+# RVT cell on the flop's clock path is swapped to SLVT (about 4.8 ps each at SS, 1.5 at FF), and the
+# LVT or SLVT cells on its data path from the port to RVT. The whole island's clock moves with it, so
+# the setup and hold steps that follow see the new arrivals in func.
+set sync_flop {u_clock_island.u_reset_sync.first_stage$_DFF_P_}
+set sync_clock [clock_path_buffers [get_pins $sync_flop/CLK]]
+set sync_swaps 0
+foreach inst $sync_clock {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^BUF.*_ASAP7_75t_[LR]$} $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL]]
+    incr sync_swaps
+  }
+}
+set sync_data 0
+set iterm [sta::sta_to_db_pin [get_pins $sync_flop/D]]
+while {1} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} break
+  set inst [$driver getInst]
+  set name [[$inst getMaster] getName]
+  if {![regexp {^BUF} $name]} break
+  if {[regexp {_ASAP7_75t_(L|SL)$} $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|SL)$} $name _ASAP7_75t_R]]
+    incr sync_data
+  }
+  set iterm [$inst findITerm A]
+}
+if {$sync_swaps == 0} {
+  utl::error FLW 994 "No clock cell to swap on the path of $sync_flop"
+}
+utl::info FLW 998 [format "Reset synchronizer: %d clock cells to SLVT, %d data cells to RVT" \
+  $sync_swaps $sync_data]

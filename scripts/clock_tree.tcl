@@ -10,9 +10,12 @@ set slew_limit 60.0
 suppress_message STA 1212
 suppress_message STA 1140
 define_corners $corner
+# The releases that the flow's library lists name. The kit also holds a later SIMPLE RVT FF file.
+set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [glob -nocomplain $platform/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    set release [dict get $releases $group]
+    set files [glob -nocomplain $platform/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
     if {[llength $files] != 1} {
       puts "FAIL: expected one $group $vt $corner library, found [llength $files]"
       exit 1
