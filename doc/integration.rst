@@ -3,14 +3,14 @@ Jihlava-PSR integration notes
 
 Jihlava-PSR is the Protocol Buffers patch serializer, one of the 16 engines of the RPC offload chip. It is a flat ASAP7 block of 232.632 x 155.790 um with 11 SRAM macros inside, clocked at 1.0 GHz on ``clk_core``, 400 MHz on ``hclk`` and 25 MHz on ``tck``. These notes are for placing, supplying, clocking and timing it at the top level.
 
-Every figure here comes from the views of the routed block of the run record "First full sign-off run", built by ``make views`` and read back by ``make check-views``, unless the text names another source. That block is not signed off, and its misses stand in the pending list with their figures. The figures will be brought up to date on the final block.
+Every figure here comes from the views of the routed block of release 1.0 (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift", flow of commit dfb4bf9), built by ``make views`` and read back by ``make check-views`` within ``make signoff``, unless the text names another source. That block is not signed off: two misses stand in the pending list with their figures (a hold of -1.1 ps at FF in shift on ``rst_core_n`` into the reset synchronizer, and one register clock pin at 66.1 ps of slew at TT).
 
 Pins and sides
 --------------
 
 Pins follow the plan (section Pin plan). They are placed by script in bus order, evenly over their stretch and on the layer's tracks, and each is a 0.024 x 0.384 um shape at the die edge. The north edge has no pins.
 
-.. list-table:: Pins in the abstract (views of the run record "First full sign-off run")
+.. list-table:: Pins in the abstract (views of release 1.0)
    :header-rows: 1
 
    * - Interface
@@ -109,7 +109,7 @@ In shift mode all three clock pins run at 10 ns from the tester, with 300 ps of 
 
 The block's port budgets count from each clock's mean arrival at its registers. The constraints pick the register nearest that mean as the reference, and the plain SDC of each corner adds the reference register's arrival to every budget. The models carry the spread of the registers' arrivals as the clock pin's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-.. list-table:: Clock arrival at the registers, rising edge, func mode (views of the run record "First full sign-off run")
+.. list-table:: Clock arrival at the registers, rising edge, func mode (views of release 1.0)
    :header-rows: 1
 
    * - Clock
@@ -118,40 +118,40 @@ The block's port budgets count from each clock's mean arrival at its registers. 
      - Earliest to latest register in the model (ps)
    * - ``clk_core``
      - SS
-     - 417.6 to 480.0
-     - 378.8 to 553.9
+     - 365.7 to 416.8
+     - 337.1 to 442.2
    * - ``clk_core``
      - TT
-     - 306.5 to 349.3
-     - 277.9 to 419.6
+     - 268.8 to 308.3
+     - 251.8 to 336.7
    * - ``clk_core``
      - FF
-     - 242.4 to 276.0
-     - 219.7 to 348.8
+     - 215.3 to 245.5
+     - 202.3 to 277.4
    * - ``hclk``
      - SS
-     - 149.2 to 171.1
-     - 141.0 to 161.3
+     - 129.4 to 148.5
+     - 103.7 to 136.3
    * - ``hclk``
      - TT
-     - 109.4 to 125.2
-     - 104.5 to 118.3
+     - 94.5 to 108.3
+     - 82.0 to 105.5
    * - ``hclk``
      - FF
-     - 86.9 to 99.0
-     - 83.4 to 93.8
+     - 76.1 to 86.9
+     - 68.7 to 87.0
    * - ``tck``
      - SS
-     - 143.6 to 166.5
-     - 135.8 to 173.6
+     - 160.0 to 182.1
+     - 130.2 to 146.2
    * - ``tck``
      - TT
-     - 107.8 to 124.4
-     - 102.3 to 127.2
+     - 117.8 to 134.2
+     - 102.2 to 113.3
    * - ``tck``
      - FF
-     - 87.9 to 101.2
-     - 82.9 to 101.0
+     - 94.2 to 107.2
+     - 85.7 to 94.7
 
 The early and late arrivals of the reference register differ mostly by the 5% derates of the constraints. The model's range has no derate and covers every register of the clock.
 
@@ -355,23 +355,23 @@ For each corner the top reads the late model for setup and the early model for h
 
 ``make check-views`` times the block's own netlist with its SPEF and the model in a top of its own against the same plain SDC, with no derates on either side, and compares the setup and hold slack at every port.
 
-.. list-table:: Model against the block, largest difference in port slack (views of the run record "First full sign-off run")
+.. list-table:: Model against the block, largest difference in port slack (views of release 1.0)
    :header-rows: 1
 
    * - Corner
      - Functional ports (limit 10 ps)
      - Scan ports (limit 30 ps)
    * - SS
-     - 8.0 ps, ``s_axis_tready`` setup
-     - 25.9 ps, ``scan_in[30]`` setup
+     - 8.5 ps, ``m_axis_tlast`` setup
+     - 14.9 ps, ``scan_in[23]`` setup
    * - TT
-     - 6.2 ps, ``tdi`` hold
-     - 18.0 ps, ``scan_in[30]`` hold
+     - 6.5 ps, ``m_axis_tvalid`` setup
+     - 13.4 ps, ``scan_out[18]`` setup
    * - FF
-     - 5.0 ps, ``tdi`` hold
-     - 15.5 ps, ``scan_in[30]`` hold
+     - 6.0 ps, ``m_axis_tvalid`` setup
+     - 13.3 ps, ``scan_out[18]`` setup
 
-The model's clock sees no slew at its pin, which makes every clock-to-output arc about 5 ps early at SS. The model also holds each port's wire as a lumped load. The scan chain ends are buffered next to their flops, far from the south edge, and ``scan_in[30]`` drives a 43 fF net, so the scan ports differ most.
+The model's clock sees no slew at its pin, which makes every clock-to-output arc about 5 ps early at SS. The model also holds each port's wire as a lumped load. The scan chain ends are buffered next to their flops, far from the south edge, so the scan ports differ most.
 
 Three kinds of port are not compared:
 
@@ -386,7 +386,7 @@ Limits of the views
 - The models carry no on-chip variation. The top applies its own derates, with ``-cell_check`` for the models' setup and hold arcs, which are single values.
 - The models cover func mode only. Shift and mbist are covered by their SDC with the netlist and SPEF.
 - The early model moves each clock-to-output table by the spread that the block shows at its own port load, so at a load far from that it is approximate.
-- DRC ran on 77 of the die's 384 windows, the sample that the sign-off command draws by default (run record "First full sign-off run").
+- DRC ran on 77 of the die's 384 windows, the sample that the sign-off command draws by default (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift").
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins, with the SRAMs as black boxes. The GDS holds the SRAMs as abstracts only, because the kit has no layout for them.
 - ASAP7 has no antenna rules, so the abstract has no antenna values on its pins.
 - The SPEF files do not differ by corner (see Views).

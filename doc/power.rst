@@ -10,7 +10,7 @@ Power
 
 The peak workload is the larger of two parts, back-to-back 8 KB messages with edits at every nesting level, and memory BIST on all 11 macros at once. The bench run ``+test=peak`` holds both. It sends the four messages of the ``peak`` case and then starts BIST through the test access port, and it prints a pair of marks for each part and a pair of peak marks. The sign-off power check averages power between the peak marks, so the peak marks must stand on the part that draws more.
 
-We measured each part with the sign-off power check on the routed block of the first full sign-off run (flow of commit f145934, run record "First full sign-off run"). Each part had its own copy of the sign-off configuration, in which only the window differs (``make power-peak``).
+We measured each part with the sign-off power and IR checks on the routed block of release 1.0 (flow of commit dfb4bf9, run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"). Each part had its own copy of the sign-off configuration, in which only the window differs (``make power-peak``). The first full sign-off run gave 73.81 mW (traffic) and 70.93 mW (BIST) on its block, with 4.92 and 3.71 mW in the clock tree; the local clock gates of the third pass (1,206 in place of 204) and their buffers raised the clock tree to the figures below.
 
 .. list-table:: Power of each part of the peak run (mW, TT, estimate)
    :header-rows: 1
@@ -23,18 +23,18 @@ We measured each part with the sign-off power check on the routed block of the f
      - Total
    * - back-to-back traffic
      - 6,217.5 to 9,400.5
-     - 8.12
-     - 4.92
-     - 60.77
-     - 73.81
+     - 8.09
+     - 9.17
+     - 60.68
+     - 77.94
    * - BIST on all 11 macros
      - 10,189 to 12,724
-     - 6.50
-     - 3.71
-     - 60.72
-     - 70.93
+     - 6.46
+     - 7.45
+     - 60.67
+     - 74.59
 
-Traffic draws 2.9 mW more than BIST, so the peak marks stand on the traffic part. BIST draws more in combinational cells (4.01 mW against 3.33 mW), because it sends one address and one data value to all 11 wrappers, whose 1,312 data inputs hang on the placement's buffer trees (3.08 mW in those buffers against 1.09 mW in traffic). Its flops and its clock tree draw less (2.49 mW against 4.79 mW, and 3.71 mW against 4.92 mW), since the datapath holds still. The macro column is nearly the same in both parts, because the power check adds the stated power of each macro at one access a cycle (29.5 mW for all 11) whatever the run does, and the fakeram Liberty views add 2.69 mW a macro for clock-pin energy on every core clock edge (29.6 mW) and 0.129 mW a macro of leakage (1.42 mW). The peak figure therefore counts every macro at full rate on top of the traffic's logic, which bounds BIST too, since BIST cannot access a macro more than once a cycle. Its macro share counts the SRAM clock twice, once in the stated figure and once in the Liberty view, so the peak is high by up to 29.6 mW. We keep that margin, since the stated figures are themselves estimates.
+Traffic draws 3.4 mW more than BIST, so the peak marks stand on the traffic part. The figures in the rest of this paragraph are from the first full sign-off run's block. BIST draws more in combinational cells (4.01 mW against 3.33 mW), because it sends one address and one data value to all 11 wrappers, whose 1,312 data inputs hang on the placement's buffer trees (3.08 mW in those buffers against 1.09 mW in traffic). Its flops and its clock tree draw less (2.49 mW against 4.79 mW, and 3.71 mW against 4.92 mW), since the datapath holds still. The macro column is nearly the same in both parts, because the power check adds the stated power of each macro at one access a cycle (29.5 mW for all 11) whatever the run does, and the fakeram Liberty views add 2.69 mW a macro for clock-pin energy on every core clock edge (29.6 mW) and 0.129 mW a macro of leakage (1.42 mW). The peak figure therefore counts every macro at full rate on top of the traffic's logic, which bounds BIST too, since BIST cannot access a macro more than once a cycle. Its macro share counts the SRAM clock twice, once in the stated figure and once in the Liberty view, so the peak is high by up to 29.6 mW. We keep that margin, since the stated figures are themselves estimates.
 
 For the top level, the power of the three workloads follows. The sign-off figure above is the grid's design point. For a power budget the macros are better counted by their accesses, so the other rows take the stated power of each macro scaled by the share of the window in which its chip enable is high, plus the Liberty leakage of the 11 macros (1.42 mW), and leave out the Liberty clock-pin energy.
 
@@ -49,11 +49,11 @@ For the top level, the power of the three workloads follows. The sign-off figure
      - Total
    * - peak, for the grid
      - sign-off power check, traffic part of ``+test=peak``
-     - 8.12
-     - 4.92
-     - 60.77
-     - 73.81
-   * - peak, by accesses
+     - 8.09
+     - 9.17
+     - 60.68
+     - 77.94
+   * - peak, by accesses (first full sign-off run's block, not run again)
      - idle-ratio check on the traffic part of ``+test=peak``, in its run against the peak test, with chip enables from the sign-off power check
      - 7.97
      - 4.78
@@ -61,27 +61,27 @@ For the top level, the power of the three workloads follows. The sign-off figure
      - 21.36
    * - sustained
      - idle-ratio check, ``+test=sustained`` between its steady marks
-     - 9.38
-     - 5.13
+     - 9.37
+     - 9.59
      - 10.20
-     - 24.71
+     - 29.15
    * - idle
      - idle-ratio check, ``+test=idle`` over its 3,000 idle cycles
      - 0.14
-     - 0.17
+     - 0.20
      - 1.42
-     - 1.73
+     - 1.76
 
-All rows come from the routed block of the first full sign-off run. Logic cells are the sequential and combinational cells with their leakage, and the clock tree is the clock network of the power report (buffers, gates and the wires they drive). The idle-ratio check takes the SRAMs as black boxes, so its cell figures leave out the load of the macro pins (0.27 mW at peak). The run record "Idle to full-load cell power" reconciles the two methods. In idle the core clock is stopped at the root gate, and what remains is leakage and the ungated ``hclk`` and ``tck`` trees.
+All rows but the second come from the routed block of release 1.0 (``make signoff`` on the flow of commit dfb4bf9). Logic cells are the sequential and combinational cells with their leakage, and the clock tree is the clock network of the power report (buffers, gates and the wires they drive). The idle-ratio check takes the SRAMs as black boxes, so its cell figures leave out the load of the macro pins (0.27 mW at peak). The run record "Idle to full-load cell power" reconciles the two methods. In idle the core clock is stopped at the root gate, and what remains is leakage and the ungated ``hclk`` and ``tck`` trees.
 
-The sustained run draws 1.8 mW more in cells than the peak run's traffic (14.51 mW against 12.75 mW). The specification's peak is the peak case or BIST, so the grid is designed for the peak run, but the sustained workload would raise the grid's current by about 2.4%, and its drop likewise.
+On the first full sign-off run's block the sustained run drew 1.8 mW more in cells than the peak run's traffic (14.51 mW against 12.75 mW); on the release block it draws 18.95 mW in cells against 17.26 mW in the sign-off power check's traffic part. The specification's peak is the peak case or BIST, so the grid is designed for the peak run, but the sustained workload would raise the grid's current by about 2.4%, and its drop likewise.
 
 Bump map
 --------
 
 Bumps sit at (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD where i + j is even, each on a 16 um pad. The die (232.6 x 155.8 um) holds five columns and three rows of them, eight VDD and seven VSS. The sign-off IR check feeds each net at three points, 6 um apart, on each of the two straps of its net under each of its pads.
 
-The current of each bump is what the IR check's solution sends out of its feed points on M9. It comes from the traffic part of the peak run on the routed block of the first full sign-off run, whose grid was the earlier, sparser one, so it will shift somewhat with the present grid. Each rail carries 105.4 mA at peak and 131.8 mA at 1.25 times peak (``make ir-map``).
+The current of each bump is what the IR check's solution sends out of its feed points on M9. It comes from the traffic part of the peak run on the routed block of release 1.0, with the present grid. Each rail carries 111.3 mA at peak and 139.2 mA at 1.25 times peak (``make ir-map``).
 
 .. list-table:: Bumps and their current (mA, estimate)
    :header-rows: 1
@@ -94,80 +94,80 @@ The current of each bump is what the IR check's solution sends out of its feed p
    * - 0, 0
      - 25, 25
      - VDD
-     - 12.4
-     - 15.5
-   * - 1, 0
-     - 75, 25
-     - VSS
-     - 21.6
-     - 27.0
+     - 10.7
+     - 13.4
    * - 2, 0
      - 125, 25
      - VDD
-     - 18.2
-     - 22.8
-   * - 3, 0
-     - 175, 25
-     - VSS
-     - 16.7
-     - 20.8
+     - 19.5
+     - 24.4
    * - 4, 0
      - 225, 25
      - VDD
-     - 10.3
-     - 12.9
-   * - 0, 1
-     - 25, 75
-     - VSS
-     - 14.0
-     - 17.5
+     - 10.7
+     - 13.4
    * - 1, 1
      - 75, 75
      - VDD
-     - 20.2
-     - 25.2
-   * - 2, 1
-     - 125, 75
-     - VSS
-     - 15.5
-     - 19.4
+     - 18.8
+     - 23.5
    * - 3, 1
      - 175, 75
      - VDD
-     - 14.9
-     - 18.6
-   * - 4, 1
-     - 225, 75
-     - VSS
-     - 6.7
-     - 8.4
+     - 15.1
+     - 18.9
    * - 0, 2
      - 25, 125
      - VDD
-     - 11.6
-     - 14.5
-   * - 1, 2
-     - 75, 125
-     - VSS
-     - 19.5
-     - 24.3
+     - 12.7
+     - 15.9
    * - 2, 2
      - 125, 125
      - VDD
-     - 13.6
-     - 17.0
-   * - 3, 2
-     - 175, 125
-     - VSS
-     - 11.5
-     - 14.4
+     - 18.9
+     - 23.6
    * - 4, 2
      - 225, 125
      - VDD
-     - 4.3
-     - 5.3
+     - 5.0
+     - 6.2
+   * - 1, 0
+     - 75, 25
+     - VSS
+     - 21.3
+     - 26.6
+   * - 3, 0
+     - 175, 25
+     - VSS
+     - 17.1
+     - 21.3
+   * - 0, 1
+     - 25, 75
+     - VSS
+     - 14.9
+     - 18.6
+   * - 2, 1
+     - 125, 75
+     - VSS
+     - 20.9
+     - 26.1
+   * - 4, 1
+     - 225, 75
+     - VSS
+     - 7.8
+     - 9.8
+   * - 1, 2
+     - 75, 125
+     - VSS
+     - 17.4
+     - 21.8
+   * - 3, 2
+     - 175, 125
+     - VSS
+     - 11.9
+     - 14.9
 
-The bumps beside the buffer macros and the index banks carry the most, up to 27.0 mA at 1.25 times peak on the VSS bump at (75, 25). The east column carries the least, because it serves only the 33 um strip east of x = 200. Its pads reach 0.4 um past the die's east edge, which the package drawing must allow for.
+The bumps beside the buffer macros and the index banks carry the most, up to 26.6 mA at 1.25 times peak on the VSS bump at (75, 25). The east column carries the least, because it serves only the 33 um strip east of x = 200. Its pads reach 0.4 um past the die's east edge, which the package drawing must allow for.
 
 Straps under the bumps
 ----------------------
@@ -264,7 +264,7 @@ A track is counted as taken over the length where it runs within the layer's spa
 Static IR drop
 --------------
 
-The sign-off IR check solves the drop of each rail at the peak power, with every cell and macro drawing its share and ideal supplies at the feed points. The only routed block so far is that of the first full sign-off run, whose grid had M6 at 10.8 um and M7 at 21.6 um. On it the drop is:
+The sign-off IR check solves the drop of each rail at the peak power, with every cell and macro drawing its share and ideal supplies at the feed points. On the routed block of release 1.0, with the present grid (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"):
 
 .. list-table:: Static drop at peak and at 1.25 times peak (estimate)
    :header-rows: 1
@@ -275,26 +275,28 @@ The sign-off IR check solves the drop of each rail at the peak power, with every
      - Limit at 1.25 x peak
      - Worst place
    * - VDD
-     - 6.57% (46.0 mV)
-     - 8.22%
+     - 1.54% (10.8 mV)
+     - 1.93%
      - 3%
-     - index bank ``u_mem06``
+     - index bank ``u_mem05``
    * - VSS
-     - 6.33% (44.3 mV)
-     - 7.91%
+     - 1.94% (13.6 mV)
+     - 2.43%
      - 3%
-     - index bank ``u_mem07``
+     - buffer macro ``u_mem10``
 
 .. figure:: ../runs/ir-drop.png
 
-   Drop of VDD and rise of VSS on the traffic part of the peak run, first full sign-off run. White squares are the pads of the rail's own bumps and grey ones those of the other rail. A coloured square marks each macro's supply point. The picture is generated by ``make ir-map`` from the IR check's output.
+   Drop of VDD and rise of VSS on the traffic part of the peak run, release 1.0 block. White squares are the pads of the rail's own bumps and grey ones those of the other rail. A coloured square marks each macro's supply point. The picture is generated by ``make ir-map`` from the IR check's output.
 
-The worst points are the supply points of the index banks in the centre south, but most of the core is above 2.4% as well, so that grid was too weak as a whole, not at one place. The grid study (run record "Power grid and static IR drop") rebuilt the present grid on this layout and solved it at the same power to 1.53% on VDD and 1.92% on VSS at peak, which is 1.9% and 2.4% at 1.25 times peak, within the limit. That figure is from OpenROAD's solver on the rebuilt grid, not from a sign-off run, and the present grid still has to be routed and checked.
+The grid study (run record "Power grid and static IR drop") predicted 1.53% and 1.92% for this grid on the first pass's layout and power, close to what the routed block gives.
+
+The BIST part of the peak run draws 3.4 mW less than traffic, but drops more: 2.40% on VDD at (194.9, 21.9) um and 2.77% on VSS at (54.9, 127.4) um, against 2.4% at peak (``make power-peak``, which fails on it). In both parts the macros draw the same stated power, so the difference lies in the cells. The worst points are placement-repair buffers (``place9098`` on VDD, ``place8587`` on VSS). On the first pass's block BIST drew 3.08 mW in the buffer trees that carry its one address and one data value to the 1,312 data inputs of the 11 wrappers, against 1.09 mW in traffic, so local current in those trees is the likely cause; we have not confirmed it on this block. The specification's peak is the part that draws more, which is traffic, and the sign-off IR check passes on it, but the grid does not hold the BIST part to the same bar. This is open: a denser mesh where those trees run, or a BIST broadcast that is registered nearer the wrappers, needs a new route.
 
 Not run
 -------
 
-- The sign-off power and IR checks on a block built with the present grid. ``make power-peak`` and ``make ir-map`` make every figure of this note again on whatever block the build folder holds.
+- ``make power-peak`` and ``make ir-map`` make every figure of this note again on whatever block the build folder holds. The peak-by-accesses row was not run again on the release block.
 - Power and drop at other corners. The power check runs at TT, and the drop is a share of the TT supply.
 - Dynamic drop, and current density on the straps and vias, which the kit gives no limits for.
 - The macros' own power, for which only the stated figures exist.

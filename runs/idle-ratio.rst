@@ -53,6 +53,13 @@ The first two runs divided by the bench's ``peak`` test. The specification measu
      - 14.508
      - 2.1%
      - PASS
+   * - release 1.0 block (``6_final.v``, flow of dfb4bf9)
+     - extracted (``6_final.spef``)
+     - ``sustained``
+     - 0.340
+     - 18.951
+     - 1.8%
+     - PASS
    * - routed, ``--force-clock-on``
      - extracted (``6_final.spef``)
      - ``sustained``
@@ -61,7 +68,9 @@ The first two runs divided by the bench's ``peak`` test. The specification measu
      - 42.0%
      - FAIL, exit 1
 
-The check's own lines from the routed run against the sustained test:
+The release block's row is from ``make signoff`` on the flow of commit dfb4bf9 (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"). Its clock network draws 9.585 mW at full load against 5.132 mW on the first block, because the third pass cloned the 204 clock gates into 1,206 local ones. The other rows are from the first full sign-off run's block.
+
+The check's own lines from the first block's routed run against the sustained test:
 
 .. code-block:: text
 

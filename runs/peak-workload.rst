@@ -36,6 +36,21 @@ The drop is nearly the same in both parts (6.57% and 6.55% on VDD), because its 
 
 Note that the order would turn if the macros were counted by their accesses. BIST accesses every buffer macro and the schema table in every cycle, the index banks in half and the patch value macros in a quarter of them (their depth against 256 addresses), while traffic accesses them in 7% to 32% of the cycles. At the stated figures scaled by access, the macros draw 22.0 mW in BIST and 7.2 mW in traffic, and BIST would be the larger part by about 12 mW. The plan counts every macro at one access a cycle in the peak, and the traffic figure with all macros at full rate bounds BIST under either count, since BIST's cells draw less and no macro is accessed more than once a cycle. The drop that sign-off judges therefore covers both parts.
 
+Release 1.0 block
+-----------------
+
+``make power-peak`` within ``make signoff`` on the block of the flow of commit dfb4bf9 (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"), which has the present grid:
+
+.. code-block:: text
+
+   part      window (ns)          total (mW)  cells  clock tree  macros  VDD drop  VSS drop
+   traffic    6217.5 to  9400.5       77.94  17.26        9.17   60.68     1.54%     1.94%
+   bist      10189.0 to 12724.0       74.59  13.91        7.45   60.67     2.40%     2.77%
+   peak marks 6217.5 to 9400.5 ns, the larger part is traffic at 77.94 mW (TT, an estimate on the stated SRAM power)
+   PEAK POWER PASS
+
+The peak marks stand on traffic, which draws 3.4 mW more. But on this grid the drop is no longer led by the macros' supply points, and the BIST part drops more than traffic: its sign-off IR check failed with 2.40% on VDD and 2.77% on VSS against 2.4% at peak, so ``make power-peak`` exits with 1. The worst points are placement-repair buffers (``place9098``, ``place8587``). The sentence above that the drop judged on traffic covers both parts held on the first block, not on this one. The BIST drop stands as an open miss of our own check (see the power note).
+
 Failing input
 -------------
 
@@ -52,6 +67,5 @@ and exits with 1. A single output folder fails with ``the peak is the larger of 
 Not checked
 -----------
 
-- The parts on a block with the present grid, which is not routed yet.
 - Where BIST draws its power. Its buffer trees sit elsewhere than the datapath, and only its worst drop (6.55% on VDD) was compared, not its map.
 - Other corners. The power check runs at TT.

@@ -159,3 +159,57 @@ Every figure comes from the run named in its row, and the last column names the 
      - -
      - -
      - Third pass: split fanout, local clock gates and an ECO stage
+   * - third pass: detailed route
+     - detailed route
+     - +27.9 (extracted)
+     - 0
+     - -14.5 (extracted)
+     - 0
+     - 0 router violations after 3 h 30 min
+     - -
+     - Third pass: split fanout, local clock gates and an ECO stage
+   * - third pass: ECO by swaps, sign-off
+     - GDS
+     - +28.0 (sign-off, all modes)
+     - 0
+     - -17.0 (sign-off, shift, FF)
+     - 0
+     - Min_Area, V1.M2 enclosure and 5 missing wires on the ECO's database
+     - -
+     - Third pass: split fanout, local clock gates and an ECO stage
+   * - fourth pass: ECO with its extraction apart
+     - GDS
+     - +28.0 (sign-off, all modes)
+     - 0
+     - -17.0 (sign-off, shift, FF)
+     - 0
+     - routing, DRC and LVS pass
+     - -
+     - Fourth pass: the ECO's database, one clock pin and a reset hold in shift
+   * - fourth pass: ECO with new cells, detailed route stopped
+     - ECO, third pass of detailed routing
+     - -
+     - -
+     - -
+     - 0
+     - 5,564 and 5,507 after two passes, then DRT-1231
+     - -
+     - Fourth pass: the ECO's database, one clock pin and a reset hold in shift
+   * - fourth pass: synchronizer clock and data swaps (committed)
+     - GDS
+     - +28.0 (sign-off, all modes)
+     - 0
+     - -1.1 (sign-off, shift, FF)
+     - 0
+     - routing, DRC and LVS pass
+     - -
+     - Fourth pass: the ECO's database, one clock pin and a reset hold in shift
+   * - fourth pass: as above, first stage in SLVT (trial on a copy)
+     - ECO
+     - +28.0 (sign-off, all modes)
+     - 0
+     - -0.06 (sign-off, shift, FF)
+     - -
+     - -
+     - -
+     - Fourth pass: the ECO's database, one clock pin and a reset hold in shift

@@ -4,7 +4,10 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 ![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The third pass (run record "Third pass: split fanout, local clock gates and an ECO stage", commit of this README) ran the whole sign-off: 20 checks pass, setup (+28.0 ps), port-register skew, IR drop, slew and the RTL match among them. Open, each in `signoff/pending` with its figure: one shift-mode hold endpoint (-17.0 ps, `rst_core_n` into the reset synchronizer), one clock pin at 66.1 ps of slew at TT, and routing, DRC and LVS errors on the database that the ECO stage wrote, which the detailed route before the ECO does not have. The targets table below still gives the first run's figures where the third pass has not replaced them.
+**Release 1.0, not signed off.** Release 1.0 is the RTL, constraints and flow of commit dfb4bf9, with the results and records of the commit that adds this paragraph (tag `v1.0`). On its block, `signoff run signoff/jihlava_psr.toml --record` gives **SIGNOFF OPEN**: 26 checks pass and two misses stand in `signoff/pending` with their figures. `signoff run signoff/jihlava_psr.toml --release` gives SIGNOFF FAIL on the same two. Run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift".
+
+- Closed: setup +28.0 ps in func and mbist at SS, hold in func and mbist at every corner, port registers within 50 ps of the mean arrival at every corner, slew and capacitance, static IR drop at peak (1.54% VDD, 1.94% VSS against 2.4%), routing, DRC, LVS, the RTL match, equivalence, crossings, the bench on RTL and on both netlists, coverage and mutants, the die area goal; and our own scan shift, four-state, copy-limit, idle-ratio, floorplan, SLVT share and view checks.
+- Open: hold -1.1 ps at FF in shift on one endpoint (`rst_core_n` into the reset synchronizer's first stage), and one register clock pin at 66.1 ps of slew at TT (the root gate's enable flop, limit 60). Both need a new cell, and a new detailed route of the whole block, which did not converge in the ECO stage. Our own peak check also finds the BIST part of the peak run dropping 2.40% on VDD and 2.77% on VSS against 2.4% (the sign-off IR check judges the traffic part, which draws more, and passes).
 
 ## RTL freeze
 
@@ -14,24 +17,28 @@ The RTL was frozen at commit 99a4a5e. It has changed once since, at commit 4b2c9
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | `make function`, `+test=sustained` | 420989a |
-| Bench runs on RTL | all pass | 12 of 12 (17 items) | `make function` | 420989a |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | `make function` | 420989a |
-| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | `make function` | 420989a |
-| Bench runs on the synthesized and final netlists, MBIST on every macro and a fault flagged in each | all pass | 24 of 24 | sign-off gatesim, run record "First full sign-off run" | f145934 |
-| Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | e3dc54a |
-| Scan shift through all 32 chains of the final netlist | every bit | PASS, chains of 354 and 355 | `make scan-shift`, run record "Scan shift through every chain" | f145934 |
-| Utilization at the outline | 53% | 52.9% placed, 54.8% routed | `make check-floorplan`, run record "Clock tree and hold" | f145934 |
-| SLVT share of cells | at most 35% | 6.9% routed | `make cell-mix` | f145934 |
-| Setup in func and mbist at SS | no violation | -37.7 ps, 48 endpoints | run record "First full sign-off run" | f145934 |
-| Hold in func, shift and mbist at SS and FF | no violation | -11.0 ps at FF, 12 endpoints | run record "First full sign-off run" | f145934 |
-| Port registers within 50 ps of the mean clock arrival | every corner | 105 ps at SS, 48 of 756 over | run record "First full sign-off run" | f145934 |
-| Clock-pin slew at TT | at most 60 ps | 94.9 ps, 49 pins | run record "First full sign-off run" | f145934 |
-| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 6.57% VDD, 6.33% VSS at peak | run records "First full sign-off run" and "Power grid and static IR drop" | f145934 |
-| Power at peak (estimate, SRAMs at their stated figures) | the larger of traffic and BIST | traffic 73.8 mW, BIST on all 11 macros 70.9 mW, on the block of the first sign-off run | `make power-peak`, run record "Peak workload: traffic against BIST" | 82cdd53 |
-| Idle to full-load cell power, TT, from the bench's idle and sustained runs | at most 15% | 2.1% (0.310 mW against 14.508 mW), on the block of the first sign-off run | `make idle-ratio`, run record "Idle to full-load cell power" | 82cdd53 |
-| Copy latency from buffer read to output | 8 cycles | within 8; the check fails on a merger 9 or 10 cycles late and on an age counter too narrow for COPY_LATENCY | `make copy-limit` (in CI) | 420989a |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 77 of 384 windows, LVS by connectivity) | run record "First full sign-off run" | f145934 |
+| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | `make signoff` (sign-off bench), run record "Fourth pass" | dfb4bf9 |
+| Bench runs on RTL | all pass | 17 of 17 items | `make signoff` (sign-off bench) | dfb4bf9 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | `make signoff` (sign-off mutants) | dfb4bf9 |
+| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | `make signoff` (sign-off coverage) | dfb4bf9 |
+| Bench runs on the synthesized and final netlists, MBIST on every macro through TAP and AHB-Lite, and a fault flagged in each | all pass | 24 of 24; BIST on the final netlist is `final/test=mbist` (all 11 pass, read through TAP and AHB-Lite) and `final/test=mbist_fail` (each macro in turn gets a stuck read bit and is flagged alone) | `make signoff` (sign-off gatesim) | dfb4bf9 |
+| Control outputs known after reset (Icarus) | none unknown | none unknown | `make signoff` (`make fourstate`) | dfb4bf9 |
+| Scan shift through all 32 chains of the final netlist | every bit | PASS, chains of 354 and 355 | `make signoff` (`make scan-shift`) | dfb4bf9 |
+| Utilization at the outline | 53% | 53.0% placed (cells, taps and macros over the core) | `make signoff` (`make check-floorplan`) | dfb4bf9 |
+| Die area (goal at RTL freeze) | 36,230 to 36,250 um2 | 36,241.7 um2 (232.632 x 155.790 um) | `make signoff` (sign-off goals) | dfb4bf9 |
+| SLVT share of cells | at most 35% | 6.0% of cells, 4.1% of cell area | `make signoff` (`make cell-mix`) | dfb4bf9 |
+| Setup in func and mbist at SS | no violation | +28.0 ps (shift +2,537 ps) | `make signoff` (sign-off slack), runs/worst-paths.rst | dfb4bf9 |
+| Hold in func, shift and mbist at SS, TT and FF | no violation | **-1.1 ps at FF in shift, one endpoint** (`rst_core_n`); func and mbist +2.3 ps at worst | `make signoff` (sign-off slack), runs/worst-paths.rst | dfb4bf9 |
+| Port registers within 50 ps of the mean clock arrival | every corner | +45.5 ps at SS (sign-off), +40.0 ps by our own check | `make signoff` (sign-off clocks, `make clock-tree`) | dfb4bf9 |
+| Clock-pin slew at TT | at most 60 ps | **66.1 ps on one pin** (`u_clock_island.gate_enable`) | `make signoff` (sign-off clocks, `make clock-tree`) | dfb4bf9 |
+| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 1.54% VDD, 1.94% VSS at peak; **BIST part 2.40% VDD, 2.77% VSS** | `make signoff` (sign-off ir, `make power-peak`) | dfb4bf9 |
+| Power at peak (estimate, SRAMs at their stated figures) | the larger of traffic and BIST | traffic 77.94 mW, BIST on all 11 macros 74.59 mW | `make signoff` (`make power-peak`) | dfb4bf9 |
+| Idle to full-load cell power, TT, from the bench's idle and sustained runs | at most 15% | 1.8% (0.340 mW against 18.951 mW) | `make signoff` (`make idle-ratio`) | dfb4bf9 |
+| Copy latency from buffer read to output | 8 cycles | within 8; the check fails on a merger 9 or 10 cycles late and on an age counter too narrow for COPY_LATENCY | `make signoff` (`make copy-limit`, also in CI) | dfb4bf9 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on 77 of 384 windows, LVS by connectivity) | `make signoff` (sign-off drc, lvs) | dfb4bf9 |
+| Hand-off views read back | every view loads, models within 10 ps (functional) and 30 ps (scan) of the block | pass; 8.5 ps and 14.9 ps at most | `make signoff` (`make check-views`) | dfb4bf9 |
+
+Every figure comes from one `make signoff THREADS=8` on the build of commit dfb4bf9 and the run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift". In that `make signoff`, the sign-off command's own run gave SIGNOFF FAIL only because three pending rows (routing, DRC, LVS) that the run had closed were still listed; `signoff run signoff/jihlava_psr.toml --record` after their removal gave SIGNOFF OPEN with the figures above, and wrote `runs/signoff.csv`. `make signoff` itself exits with 1, on the clock-pin slew (`make clock-tree` at TT), the BIST part's drop (`make power-peak`) and that first sign-off run.
 
 ## Using it
 
@@ -60,7 +67,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 | `tests/cases/` | generated vectors, one folder per bench run |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | synthesis, floorplan, power grid, placement, clock, ECO, finishing and view scripts |
-| `scripts/` | the project's own checks (floorplan, SLVT share, clock tree, scan shift, four-state, copy limit, idle ratio, peak power, views) and the pictures |
+| `scripts/` | the project's own checks (floorplan, SLVT share, clock tree, scan shift, four-state, copy limit, idle ratio, peak power, views), the pictures and the worst-path excerpts |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification, the design review, the power note and the integration notes |
 | `runs/` | the run table and a record of each run that decided something |
@@ -69,14 +76,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 
 Every miss of the sign-off run stands in `signoff/pending` with its figure. In short:
 
-- Timing: setup -37.7 ps at SS (48 endpoints behind a 66-load repair buffer) and hold -11.0 ps at FF (12 endpoints, mostly SRAM data inputs). That flow repaired with no slew margin, 0 ps of setup margin and 5 ps of hold margin on its own parasitics. The flow now keeps 30 ps, 15 ps and 20%, which gave +30.1 ps of setup and +15.0 ps of hold at global route in the second pass.
-- Clocks: late port registers up to 105 ps from the mean arrival at SS, and 49 clock pins over 60 ps of slew at TT. The flow delays early port leaves but has no way to make a late one earlier.
-- Slew: 109 pins over 320 ps at SS.
-- IR drop: 6.57% against 2.4% at peak. The flow now builds a denser grid, which solves to 1.53% and 1.92% on the first pass's layout and power (run record "Power grid and static IR drop"), but no block with it has been routed to the end yet.
-- RTL match: Yosys recoded nine state machines one-hot and renumbered the bits of register arrays, so sign-off paired 328 fewer registers than the RTL holds. All outputs are proved equal. The flow now maps arrays to flops first and keeps the RTL's state encoding, which passes the rtl check on the synthesized and the placed netlists and gives 56 cells fewer. It has not been built to GDS yet.
-- The shift constraints timed `rst_core_n` against the ideal clock edge, which gave a false 412 ps hold miss in shift. The constraint now counts from the mean arrival. Our own timing of the routed block with it leaves the same small misses as func, but no sign-off run has read it yet.
-- Three mutants survive (the bars allow them): the index writer's parent code (written into the index and never read back), an AHB address bit held during an ERROR response, and the parser's field-past-message-end compare. Each needs a better test.
-- The copy-limit check cannot tell a merger that holds a byte 9 or 10 cycles from a legal one, because the buffer read is not visible at the ports. The merger's age counter is 3 bits wide, so a COPY_LATENCY above 11 would wrap without warning. The frozen value is 8.
+- Hold in shift: -1.1 ps at FF on one endpoint, `rst_core_n` into the reset synchronizer's first stage. The flow times func only, where this port has no hold check, so only the ECO stage sees it. SLVT swaps on the synchronizer's clock path and an RVT input buffer took it from -17.0 ps; the first stage in SLVT as well gave -0.06 ps on a copy. A delay cell is the fix, and needs a new detailed route.
+- Clock-pin slew: 66.1 ps at TT on the root gate's enable flop, which the plan fixes beside the clock pin while the rest of the ungated island sits 60 to 95 um west, on the same leaf net. A buffer of its own is the fix, and needs a new detailed route. The ECO stage's route of the whole block with three new cells did not converge (5,564 and 5,507 violations after two passes of 45 minutes, then DRT-1231), so new cells are off in the flow (`ECO_NEW_CELLS = 0`).
+- Our own peak check: the BIST part of the peak run drops 2.40% on VDD and 2.77% on VSS against 2.4% at peak, at two placement-repair buffers. The sign-off IR check judges the traffic part, the specification's peak, at 1.54% and 1.94%.
+- Hold margin: func and mbist hold pass by 2.3 ps at worst, not by the 15 ps that the flow keeps before routing. The margin was spent between global route and the routed extraction.
+- One mutant survives (the bars allow it): AHB address bit 9 held during an ERROR response, which never reaches an output under legal inputs.
 - The four-state check cannot show a clock gate that is closed during reset, because Icarus treats a clock that moves through X as an edge. Sign-off's gatesim runs the bench on the final netlist from random starts, which covers that case.
-- DRC ran on the 77 of 384 windows that sign-off samples by default. Two more runs of the drc check alone, with seeds 2 and 3, passed on other samples of the same GDS. ASAP7 has no LVS deck or antenna rules, so those passes are weaker than their names.
-- The SRAM timing views are typical only, so every figure that rests on them (SRAM paths, macro power) is an estimate. The constraints put 10% derate on them.
+- Not judged by any check: the SRAM timing and power are the kit's typical-only stand-ins and the requirements' stated figures; DRC runs on 77 of 384 windows; ASAP7 has no LVS deck and no antenna rules; power counts no glitches.
