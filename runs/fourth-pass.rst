@@ -109,7 +109,16 @@ Insertion delay of ``clk_core`` at SS: mean 391.3 ps, 5% to 95% 370.8 to 409.3 p
 Release run
 -----------
 
-RELEASE_PENDING
+``signoff run signoff/jihlava_psr.toml --release --out build/signoff/release`` on the same build, with the release bars, under which an open item fails:
+
+.. code-block:: text
+
+   FAIL  slack        62 of 63 items passed
+   FAIL  clocks       30 of 33 items passed
+   PASS  record       26 of 26 items passed
+   SIGNOFF FAIL jihlava_psr (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares the run with ``runs/signoff.csv``, which the run before it wrote.
 
 What stays open
 ---------------
