@@ -4,7 +4,7 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 ![Routed layout](runs/routed.png)
 
-**Release 1.0, not signed off.** Release 1.0 is the RTL, constraints and flow of commit dfb4bf9, with the results and records of the commit that adds this paragraph (tag `v1.0`). On its block, `signoff run signoff/jihlava_psr.toml --record` gives **SIGNOFF OPEN**: 26 checks pass and two misses stand in `signoff/pending` with their figures. `signoff run signoff/jihlava_psr.toml --release` gives SIGNOFF FAIL: 27 checks pass (the record check too), and slack and clocks fail on the same two misses. Run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift".
+**Release 1.0, not signed off.** Release 1.0 is the RTL, constraints and flow of commit dfb4bf9, with the results and records of the commit tagged `v1.0`. On its block, `signoff run signoff/jihlava_psr.toml --record` gives **SIGNOFF OPEN**: 26 checks pass and two misses stand in `signoff/pending` with their figures. `signoff run signoff/jihlava_psr.toml --release` gives SIGNOFF FAIL: 27 checks pass (the record check too), and slack and clocks fail on the same two misses. Run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift".
 
 - Closed: setup +28.0 ps in func and mbist at SS, hold in func and mbist at every corner, port registers within 50 ps of the mean arrival at every corner, slew and capacitance, static IR drop at peak (1.54% VDD, 1.94% VSS against 2.4%), routing, DRC, LVS, the RTL match, equivalence, crossings, the bench on RTL and on both netlists, coverage and mutants, the die area goal; and our own scan shift, four-state, copy-limit, idle-ratio, floorplan, SLVT share and view checks.
 - Open: hold -1.1 ps at FF in shift on one endpoint (`rst_core_n` into the reset synchronizer's first stage), and one register clock pin at 66.1 ps of slew at TT (the root gate's enable flop, limit 60). Both need a new cell, and a new detailed route of the whole block, which did not converge in the ECO stage. Our own peak check also finds the BIST part of the peak run dropping 2.40% on VDD and 2.77% on VSS against 2.4% (the sign-off IR check judges the traffic part, which draws more, and passes).
