@@ -291,7 +291,7 @@ The sign-off IR check solves the drop of each rail at the peak power, with every
 
 The grid study (run record "Power grid and static IR drop") predicted 1.53% and 1.92% for this grid on the first pass's layout and power, close to what the routed block gives.
 
-The BIST part of the peak run draws 3.4 mW less than traffic, but drops more: 2.40% on VDD at (194.9, 21.9) um and 2.77% on VSS at (54.9, 127.4) um, against 2.4% at peak (``make power-peak``, which fails on it). In both parts the macros draw the same stated power, so the difference lies in the cells. The worst points are placement-repair buffers (``place9098`` on VDD, ``place8587`` on VSS). On the first pass's block BIST drew 3.08 mW in the buffer trees that carry its one address and one data value to the 1,312 data inputs of the 11 wrappers, against 1.09 mW in traffic, so local current in those trees is the likely cause; we have not confirmed it on this block. The specification's peak is the part that draws more, which is traffic, and the sign-off IR check passes on it, but the grid does not hold the BIST part to the same bar. This is open: a denser mesh where those trees run, or a BIST broadcast that is registered nearer the wrappers, needs a new route.
+The BIST part of the peak run draws 3.4 mW less than traffic, but drops more: 2.40% on VDD at (194.9, 21.9) um and 2.77% on VSS at (54.9, 127.4) um, against 2.4% at peak (``make power-peak``, which fails on it). In both parts the macros draw the same stated power, so the difference lies in the cells. We read the per-cell power that the sign-off IR check of each part gave its solver, and the release block's netlist. The worst points are the buffers on the macros' write data: ``place9098`` drives ``wd_in[47]`` of ``u_mem08`` and ``u_mem09``, and ``place8587`` drives ``wd_in[63]`` of ``u_mem00`` and ``u_mem02``. In a 30 x 30 um box around the VDD point the cells draw 1.253 mW in BIST against 0.282 mW in traffic. Beside the data buffers sit the buffers of one net, the BIST data value: a single AND2 (``_61926_``), fed by ``u_mem00.test_value`` (synthesis kept one such register for all wrappers), drives 29 buffers and 608 gates, each of whose outputs reaches a macro's ``wd_in`` within four cells. In BIST this tree draws 0.184 mW in its buffers and 0.383 mW in its 608 gates, in traffic almost nothing (0.047 mW). So the cause is local: BIST toggles the write data of every macro together, and the cells that carry it stand at the macros' data pins, between the bump groups. The specification's peak is the part that draws more, which is traffic, and the sign-off IR check passes on it, but the grid does not hold the BIST part to the same bar. This is open: a denser mesh at the macros' data pins, or a data value registered in each wrapper and placed beside it, needs a new floorplan or RTL change and a new route, and was not attempted.
 
 Not run
 -------

@@ -148,7 +148,35 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
+# The router can stop with DRT-1231, a pin without an access point, on a cell whose nets were not
+# touched. The wires of every net on such a cell are then taken away too, and the router runs again,
+# at most twice more.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    utl::error FLW 987 "Detailed route of the ECO failed in attempt $attempt: $message"
+  }
+  foreach {match name} $pins {
+    set inst_name [string map {\\ {}} [string range $name 0 [expr {[string last / $name] - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 988 "Cell $inst_name of a pin without access point not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        utl::info FLW 981 "Wires of [$net getName] taken away after DRT-1231 on $name"
+      }
+    }
+  }
+}
 
 # FINISH
 filler_placement $::env(FILL_CELLS)
@@ -157,3 +185,5 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 lassign [extracted_slack $::env(RESULTS_DIR)/5_route.odb] setup hold
 report_tns
+# The test modes' hold on the routed block, for the log.
+eco_mode_hold_pins $::env(RESULTS_DIR)/5_route.odb

@@ -78,7 +78,7 @@ Every miss of the sign-off run stands in `signoff/pending` with its figure. In s
 
 - Hold in shift: -1.1 ps at FF on one endpoint, `rst_core_n` into the reset synchronizer's first stage. The flow times func only, where this port has no hold check, so only the ECO stage sees it. SLVT swaps on the synchronizer's clock path and an RVT input buffer took it from -17.0 ps; the first stage in SLVT as well gave -0.06 ps on a copy. A delay cell is the fix, and needs a new detailed route.
 - Clock-pin slew: 66.1 ps at TT on the root gate's enable flop, which the plan fixes beside the clock pin while the rest of the ungated island sits 60 to 95 um west, on the same leaf net. A buffer of its own is the fix, and needs a new detailed route. The ECO stage's route of the whole block with three new cells did not converge (5,564 and 5,507 violations after two passes of 45 minutes, then DRT-1231), so new cells are off in the flow (`ECO_NEW_CELLS = 0`).
-- Our own peak check: the BIST part of the peak run drops 2.40% on VDD and 2.77% on VSS against 2.4% at peak, at two placement-repair buffers. The sign-off IR check judges the traffic part, the specification's peak, at 1.54% and 1.94%.
+- Our own peak check: the BIST part of the peak run drops 2.40% on VDD and 2.77% on VSS against 2.4% at peak, at two buffers on the macros' write data. The per-cell power of both parts puts the cause at the BIST data value, which one AND2 and 29 buffers carry to 608 gates at the macros' data pins and which toggles together for all macros (power note, Static IR drop). The sign-off IR check judges the traffic part, the specification's peak, at 1.54% and 1.94%.
 - Hold margin: func and mbist hold pass by 2.3 ps at worst, not by the 15 ps that the flow keeps before routing. The margin was spent between global route and the routed extraction.
 - One mutant survives (the bars allow it): AHB address bit 9 held during an ERROR response, which never reaches an output under legal inputs.
 - The four-state check cannot show a clock gate that is closed during reset, because Icarus treats a clock that moves through X as an edge. Sign-off's gatesim runs the bench on the final netlist from random starts, which covers that case.
