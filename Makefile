@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# The project's scripts read it too, so it reaches them even where the environment lacks it.
+export FLOW_HOME
 THREADS ?= 8
 
 RESULTS := build/flow/results/asap7/jihlava_psr/base
