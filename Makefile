@@ -19,9 +19,10 @@ DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_PORT_TARGET ?= 30
-# With 1, clock pins over the slew figure get a buffer and hold that the swaps leave negative gets
-# buffers, and the detailed router runs over the whole block again. That run stopped with DRT-1231
-# on the third pass's block, so it is off.
+# With 1, clock pins over the slew figure get a buffer, test-mode hold endpoints under the margin a
+# delay cell, and func hold that the swaps leave under it buffers, and the detailed router runs over
+# the whole block again. On the third pass's block that route took two hours for its first two
+# passes and stopped in its third with DRT-1231, twice, so it is off.
 ECO_NEW_CELLS ?= 0
 # Register clock pins over this slew at the typical corner, in ps, get a buffer of their own
 # (sign-off's limit is 60).

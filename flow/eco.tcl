@@ -60,7 +60,9 @@ source $::env(FLOW_DIR)/eco_edits.tcl
 set targets [eco_edit_targets]
 if {!$::env(ECO_NEW_CELLS) || ([llength $targets] == 0 && $hold >= 0)} {
   if {[llength $targets] > 0} {
-    utl::warn FLW 989 "[llength $targets] clock pins left over the slew figure (ECO_NEW_CELLS = 0)"
+    set clocks [llength [lsearch -all -index 0 $targets clock]]
+    set holds [llength [lsearch -all -index 0 $targets hold]]
+    utl::warn FLW 989 "$clocks clock pins over the slew figure and $holds test-mode hold endpoints left without new cells (ECO_NEW_CELLS = 0)"
   }
   if {$hold < 0} {
     utl::warn FLW 999 [format "Hold slack %.1f ps left without buffers (ECO_NEW_CELLS = 0)" $hold]
@@ -163,7 +165,8 @@ for {set attempt 1} {1} {incr attempt} {
     utl::error FLW 987 "Detailed route of the ECO failed in attempt $attempt: $message"
   }
   foreach {match name} $pins {
-    set inst_name [string map {\\ {}} [string range $name 0 [expr {[string last / $name] - 1}]]]
+    # The router prints the database's name, brackets escaped as they are stored.
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       utl::error FLW 988 "Cell $inst_name of a pin without access point not found"

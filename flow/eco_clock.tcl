@@ -129,5 +129,25 @@ while {1} {
 if {$sync_swaps == 0} {
   utl::error FLW 994 "No clock cell to swap on the path of $sync_flop"
 }
-utl::info FLW 998 [format "Reset synchronizer: %d clock cells to SLVT, %d data cells to RVT" \
-  $sync_swaps $sync_data]
+# Those swaps left the hold at -1.1 ps at FF in sign-off (release 1.0). Two more close it. The first
+# stage itself goes to SLVT, whose hold time is shorter (+1.0 ps on a copy of the release block). And
+# the buffer that drives the root clock gate goes from LVT to RVT: it delays the whole gated tree, the
+# register that the port budgets count from included, and not the island, so the tester's rst_core_n
+# arrives later against the first stage (+2 ps at FF). Every gated register moves alike, so only paths
+# between the island and the gated tree, and ports timed from the clock's source, see the change.
+# Both buffers above the gate in RVT put the island's port registers 52 ps before the mean at SS, over
+# sign-off's 50, so only the one is swapped.
+set sync_inst [[sta::sta_to_db_pin [get_pins $sync_flop/CLK]] getInst]
+set sync_master [[$sync_inst getMaster] getName]
+if {[regexp {_ASAP7_75t_[LR]$} $sync_master]} {
+  $sync_inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} $sync_master _ASAP7_75t_SL]]
+}
+set root_clock [[sta::sta_to_db_pin [get_pins u_clock_island.u_root_gate.u_cell/CLK]] getNet]
+set root_driver [[$root_clock getFirstOutput] getInst]
+set root_master [[$root_driver getMaster] getName]
+if {![regexp {^BUF.*_ASAP7_75t_L$} $root_master]} {
+  utl::error FLW 967 "The root gate's clock driver [$root_driver getName] is $root_master, not an LVT buffer"
+}
+$root_driver swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} $root_master _ASAP7_75t_R]]
+utl::info FLW 998 [format "Reset synchronizer: %d clock cells to SLVT, %d data cells to RVT, first stage %s, root gate's driver %s to RVT" \
+  $sync_swaps $sync_data [[$sync_inst getMaster] getName] [$root_driver getName]]
