@@ -3,14 +3,14 @@ Jihlava-PSR integration notes
 
 Jihlava-PSR is the Protocol Buffers patch serializer, one of the 16 engines of the RPC offload chip. It is a flat ASAP7 block of 232.632 x 155.790 um with 11 SRAM macros inside, clocked at 1.0 GHz on ``clk_core``, 400 MHz on ``hclk`` and 25 MHz on ``tck``. These notes are for placing, supplying, clocking and timing it at the top level.
 
-Every figure here comes from the views of the routed block of release 1.0 (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift", flow of commit dfb4bf9), built by ``make views`` and read back by ``make check-views`` within ``make signoff``, unless the text names another source. That block is not signed off: two misses stand in the pending list with their figures (a hold of -1.1 ps at FF in shift on ``rst_core_n`` into the reset synchronizer, and one register clock pin at 66.1 ps of slew at TT).
+Every figure here comes from the views of the routed block of the fifth pass (run record "Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop", flow of commit a54eb6a), built by ``make views`` and read back by ``make check-views`` within ``make signoff``, unless the text names another source. That block is not signed off: one miss stands in the pending list with its figure (one register clock pin at 66.1 ps of slew at TT). Against release 1.0, its gated tree runs later by the root gate's driver in RVT (the reference registers 5 to 9 ps later at SS than in release 1.0), and its hold passes in every mode.
 
 Pins and sides
 --------------
 
 Pins follow the plan (section Pin plan). They are placed by script in bus order, evenly over their stretch and on the layer's tracks, and each is a 0.024 x 0.384 um shape at the die edge. The north edge has no pins.
 
-.. list-table:: Pins in the abstract (views of release 1.0)
+.. list-table:: Pins in the abstract (views of the fifth pass)
    :header-rows: 1
 
    * - Interface
@@ -109,7 +109,7 @@ In shift mode all three clock pins run at 10 ns from the tester, with 300 ps of 
 
 The block's port budgets count from each clock's mean arrival at its registers. The constraints pick the register nearest that mean as the reference, and the plain SDC of each corner adds the reference register's arrival to every budget. The models carry the spread of the registers' arrivals as the clock pin's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-.. list-table:: Clock arrival at the registers, rising edge, func mode (views of release 1.0)
+.. list-table:: Clock arrival at the registers, rising edge, func mode (views of the fifth pass)
    :header-rows: 1
 
    * - Clock
@@ -118,16 +118,16 @@ The block's port budgets count from each clock's mean arrival at its registers. 
      - Earliest to latest register in the model (ps)
    * - ``clk_core``
      - SS
-     - 365.7 to 416.8
-     - 337.1 to 442.2
+     - 370.8 to 425.5
+     - 337.1 to 449.2
    * - ``clk_core``
      - TT
-     - 268.8 to 308.3
-     - 251.8 to 336.7
+     - 272.5 to 312.5
+     - 255.7 to 340.7
    * - ``clk_core``
      - FF
-     - 215.3 to 245.5
-     - 202.3 to 277.4
+     - 217.3 to 247.8
+     - 204.4 to 279.6
    * - ``hclk``
      - SS
      - 129.4 to 148.5
@@ -240,7 +240,7 @@ Each budget is the share of the clock period that the block leaves outside, coun
 
 In shift mode the same budgets apply to the 10 ns tester clock, so the test access port and the scan ends get 2 ns each, and ``rst_core_n``, which the tester then drives straight into the core, gets 2 ns from the mean arrival.
 
-As numbers at SS, an input-stream bit must arrive no later than 880.0 ps after the ``clk_core`` edge at the pin (400 ps plus the reference register's late arrival of 480.0 ps) and no earlier than 417.6 ps after it. The plain SDC of each corner holds these numbers for every port.
+As numbers at SS, an input-stream bit must arrive no later than 825.5 ps after the ``clk_core`` edge at the pin (400 ps plus the reference register's late arrival of 425.5 ps) and no earlier than 370.8 ps after it. The plain SDC of each corner holds these numbers for every port.
 
 Supply and bumps
 ----------------
@@ -355,7 +355,7 @@ For each corner the top reads the late model for setup and the early model for h
 
 ``make check-views`` times the block's own netlist with its SPEF and the model in a top of its own against the same plain SDC, with no derates on either side, and compares the setup and hold slack at every port.
 
-.. list-table:: Model against the block, largest difference in port slack (views of release 1.0)
+.. list-table:: Model against the block, largest difference in port slack (views of the fifth pass)
    :header-rows: 1
 
    * - Corner

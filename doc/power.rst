@@ -10,7 +10,7 @@ Power
 
 The peak workload is the larger of two parts, back-to-back 8 KB messages with edits at every nesting level, and memory BIST on all 11 macros at once. The bench run ``+test=peak`` holds both. It sends the four messages of the ``peak`` case and then starts BIST through the test access port, and it prints a pair of marks for each part and a pair of peak marks. The sign-off power check averages power between the peak marks, so the peak marks must stand on the part that draws more.
 
-We measured each part with the sign-off power and IR checks on the routed block of release 1.0 (flow of commit dfb4bf9, run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"). Each part had its own copy of the sign-off configuration, in which only the window differs (``make power-peak``). The first full sign-off run gave 73.81 mW (traffic) and 70.93 mW (BIST) on its block, with 4.92 and 3.71 mW in the clock tree; the local clock gates of the third pass (1,206 in place of 204) and their buffers raised the clock tree to the figures below.
+We measured each part with the sign-off power and IR checks on the routed block of release 1.0 (flow of commit dfb4bf9, run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"). Each part had its own copy of the sign-off configuration, in which only the window differs (``make power-peak``). The first full sign-off run gave 73.81 mW (traffic) and 70.93 mW (BIST) on its block, with 4.92 and 3.71 mW in the clock tree; the local clock gates of the third pass (1,206 in place of 204) and their buffers raised the clock tree to the figures below. The fifth pass's block (flow of commit a54eb6a, run record "Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop"), whose ECO differs by three threshold swaps, gave the same figures to the hundredth in its own ``make signoff``.
 
 .. list-table:: Power of each part of the peak run (mW, TT, estimate)
    :header-rows: 1

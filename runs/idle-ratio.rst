@@ -68,7 +68,7 @@ The first two runs divided by the bench's ``peak`` test. The specification measu
      - 42.0%
      - FAIL, exit 1
 
-The release block's row is from ``make signoff`` on the flow of commit dfb4bf9 (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"). Its clock network draws 9.585 mW at full load against 5.132 mW on the first block, because the third pass cloned the 204 clock gates into 1,206 local ones. The other rows are from the first full sign-off run's block.
+The release block's row is from ``make signoff`` on the flow of commit dfb4bf9 (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"). Its clock network draws 9.585 mW at full load against 5.132 mW on the first block, because the third pass cloned the 204 clock gates into 1,206 local ones. The other rows are from the first full sign-off run's block. The fifth pass's block (flow of commit a54eb6a, run record "Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop"), whose ECO differs by three threshold swaps, gave the same figures to the hundredth in its own ``make signoff``.
 
 The check's own lines from the first block's routed run against the sustained test:
 

@@ -49,7 +49,7 @@ Release 1.0 block
    peak marks 6217.5 to 9400.5 ns, the larger part is traffic at 77.94 mW (TT, an estimate on the stated SRAM power)
    PEAK POWER PASS
 
-The peak marks stand on traffic, which draws 3.4 mW more. But on this grid the drop is no longer led by the macros' supply points, and the BIST part drops more than traffic: its sign-off IR check failed with 2.40% on VDD and 2.77% on VSS against 2.4% at peak, so ``make power-peak`` exits with 1. The worst points are the buffers on the macros' write data (``place9098`` before ``wd_in[47]`` of ``u_mem08`` and ``u_mem09``, ``place8587`` before ``wd_in[63]`` of ``u_mem00`` and ``u_mem02``). From the per-cell power that each part's IR check gave its solver, the cells in a 30 x 30 um box around the VDD point draw 1.253 mW in BIST and 0.282 mW in traffic, and one net, the BIST data value from ``u_mem00.test_value`` through an AND2, 29 buffers and 608 gates to the macros' ``wd_in``, draws 0.567 mW in BIST and 0.047 mW in traffic (power note, Static IR drop). The sentence above that the drop judged on traffic covers both parts held on the first block, not on this one. The BIST drop stands as an open miss of our own check (see the power note).
+The peak marks stand on traffic, which draws 3.4 mW more. But on this grid the drop is no longer led by the macros' supply points, and the BIST part drops more than traffic: its sign-off IR check failed with 2.40% on VDD and 2.77% on VSS against 2.4% at peak, so ``make power-peak`` exits with 1. The worst points are the buffers on the macros' write data (``place9098`` before ``wd_in[47]`` of ``u_mem08`` and ``u_mem09``, ``place8587`` before ``wd_in[63]`` of ``u_mem00`` and ``u_mem02``). From the per-cell power that each part's IR check gave its solver, the cells in a 30 x 30 um box around the VDD point draw 1.253 mW in BIST and 0.282 mW in traffic, and one net, the BIST data value from ``u_mem00.test_value`` through an AND2, 29 buffers and 608 gates to the macros' ``wd_in``, draws 0.567 mW in BIST and 0.047 mW in traffic (power note, Static IR drop). The sentence above that the drop judged on traffic covers both parts held on the first block, not on this one. The BIST drop stands as an open miss of our own check (see the power note). The fifth pass's block (flow of commit a54eb6a, run record "Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop"), whose ECO differs by three threshold swaps, gave the same figures to the hundredth in its own ``make signoff``.
 
 Failing input
 -------------

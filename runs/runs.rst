@@ -213,3 +213,39 @@ Every figure comes from the run named in its row, and the last column names the 
      - -
      - -
      - Fourth pass: the ECO's database, one clock pin and a reset hold in shift
+   * - fifth pass: ECO with new cells (run eco6, copy of the build folder)
+     - ECO, third pass of detailed routing
+     - -
+     - -
+     - -
+     - -
+     - 5,531 and 5,506 after two passes, then DRT-1231 on the same pin as the fourth pass
+     - -
+     - Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop
+   * - fifth pass: first stage SLVT, both buffers above the root gate RVT (alt5, trial on a copy)
+     - ECO
+     - +28.0 (sign-off, all modes)
+     - 0
+     - +0.4 (sign-off, func, SS); port registers 52.0 ps at SS, over 50
+     - -
+     - -
+     - -
+     - Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop
+   * - fifth pass: first stage SLVT, the root gate's driver RVT (alt6, trial on a copy)
+     - ECO
+     - +28.0 (sign-off, all modes)
+     - 0
+     - +1.0 (sign-off, func, SS); shift at FF +2.0
+     - -
+     - -
+     - -
+     - Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop
+   * - fifth pass: alt6's swaps in the ECO stage (committed)
+     - GDS
+     - +28.0 (sign-off, all modes)
+     - 0
+     - +1.0 (sign-off, func, mbist and shift, SS); shift at FF +2.0
+     - -
+     - routing, DRC and LVS pass
+     - -
+     - Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop

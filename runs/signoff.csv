@@ -15,11 +15,11 @@ jihlava_psr,core_area_um2,35407.4
 jihlava_psr,die_area_um2,36241.7
 jihlava_psr,excepted_endpoints,621
 jihlava_psr,exceptions,18
-jihlava_psr,hold_slack_ns,-0.001141
+jihlava_psr,hold_slack_ns,0.001047
 jihlava_psr,max_delays_ns,11
 jihlava_psr,period_ns,1
-jihlava_psr,power_mw,77.9399
-jihlava_psr,setup_slack_ns,0.027977
+jihlava_psr,power_mw,77.9396
+jihlava_psr,setup_slack_ns,0.027978
 jihlava_psr,synth_cells,51575
 jihlava_psr,timed_endpoints,77058
 jihlava_psr,wire_length_um,504802
