@@ -44,7 +44,7 @@ lassign [extracted_slack $::env(RESULTS_DIR)/5_route.odb] setup hold
 source $::env(FLOW_DIR)/eco_clock.tcl
 set setup [eco_worst_slack max]
 set hold [eco_worst_slack min]
-utl::info FLW 990 [format "After the clock swaps: setup %.1f ps, hold %.1f ps" $setup $hold]
+utl::info FLW 976 [format "After the clock swaps: setup %.1f ps, hold %.1f ps" $setup $hold]
 report_tns
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 10 -format end

@@ -13,7 +13,7 @@ foreach vt {RVT LVT SLVT} {
     set release [dict get $releases $group]
     set files [glob -nocomplain $platform/asap7sc7p5t_${group}_${vt}_TT_nldm_${release}.lib*]
     if {[llength $files] != 1} {
-      utl::error FLW 970 "Expected one $group $vt TT library, found [llength $files]"
+      utl::error FLW 972 "Expected one $group $vt TT library, found [llength $files]"
     }
     read_liberty [lindex $files 0]
   }
@@ -41,5 +41,5 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 close $out
 if {$count < 1000} {
-  utl::error FLW 971 "Only $count register clock pins were timed at TT"
+  utl::error FLW 973 "Only $count register clock pins were timed at TT"
 }

@@ -55,7 +55,7 @@ proc eco_edit_targets {} {
   set targets {}
   foreach entry [eco_slow_clock_pins $odb] {
     lassign $entry name slew
-    utl::info FLW 980 [format "Clock pin %s at %.1f ps of slew at the typical corner" $name $slew]
+    utl::info FLW 974 [format "Clock pin %s at %.1f ps of slew at the typical corner" $name $slew]
     lappend targets [list clock $name]
   }
   # A delay cell goes ahead of a test-mode hold endpoint only where func setup through the pin, at the
@@ -136,7 +136,7 @@ proc eco_edits {targets} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend nets [$net getName]
-      utl::info FLW 982 "$cell eco_hold_$index before $name, for [format %.1f [lindex $target 2]] ps"
+      utl::info FLW 975 "$cell eco_hold_$index before $name, for [format %.1f [lindex $target 2]] ps"
     }
     incr index
   }
