@@ -249,3 +249,39 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass
      - -
      - Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop
+   * - sixth pass: buffer for every register clock pin past 40 um from its leaf driver (stopped)
+     - global route, stopped in its first minute
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Sixth pass: the enable flop's clock buffer before global routing, from a fresh clone
+   * - sixth pass: buffer for the one far pin over 70 ps at SS, global route (committed flow, fresh clone)
+     - global route
+     - +30.2
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - Sixth pass: the enable flop's clock buffer before global routing, from a fresh clone
+   * - sixth pass: detailed route
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations after 4 h 49 min
+     - -
+     - Sixth pass: the enable flop's clock buffer before global routing, from a fresh clone
+   * - sixth pass: ECO by swaps
+     - ECO
+     - +31.0 (ECO extraction)
+     - 0
+     - +6.3 (ECO extraction, func)
+     - 0
+     - -
+     - -
+     - Sixth pass: the enable flop's clock buffer before global routing, from a fresh clone

@@ -8,6 +8,7 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 - Closed: setup +28.0 ps in func and mbist at SS, hold in func, shift and mbist at every corner (+1.0 ps at worst), port registers within 50 ps of the mean arrival at every corner, slew and capacitance, static IR drop at peak (1.54% VDD, 1.94% VSS against 2.4%), routing, DRC, LVS, the RTL match, equivalence, crossings, the bench on RTL and on both netlists, coverage and mutants, the die area goal; and our own scan shift, four-state, copy-limit, idle-ratio, floorplan, SLVT share and view checks.
 - Open: one register clock pin at 66.1 ps of slew at TT (the root gate's enable flop, limit 60). It needs a buffer of its own, and so a new detailed route of the whole block, which in the ECO stage took two hours for two passes and then stopped with DRT-1231 on a pin that no edit touched, in two runs. Our own peak check also finds the BIST part of the peak run dropping 2.40% on VDD and 2.77% on VSS against 2.4%, at the BIST data value's buffer tree by the macros' write-data pins (the sign-off IR check judges the traffic part, which draws more, and passes).
+- The committed flow has moved on since: the route stage gives the enable flop a clock buffer of its own before global routing, a third attempt at that miss (run record "Sixth pass: the enable flop's clock buffer before global routing, from a fresh clone"). On a fresh clone and a new machine that flow routed to no violation, and the ECO stage's own session at TT found no register clock pin over 57 ps of slew. Until its sign-off run lands, the figures below stay those of the fifth pass.
 - `make signoff` ran over a kept build folder with content stamps (only the ECO stage and what follows were rebuilt), not from a clean checkout, which would take more than five hours, most of it in detailed routing.
 
 ## RTL freeze
