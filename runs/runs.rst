@@ -285,3 +285,12 @@ Every figure comes from the run named in its row, and the last column names the 
      - -
      - -
      - Sixth pass: the enable flop's clock buffer before global routing, from a fresh clone
+   * - sixth pass: sign-off (SIGNOFF PASS)
+     - GDS
+     - +31.0 (sign-off, func and mbist)
+     - 0
+     - +1.8 (sign-off, shift, FF); func +6.6 at FF
+     - -
+     - routing, DRC and LVS pass; clock-pin slew 50.6 ps at TT
+     - -
+     - Sixth pass: the enable flop's clock buffer before global routing, from a fresh clone

@@ -6,7 +6,7 @@ The build folder of the earlier passes was gone with the machine that held it, s
 How the run was made
 --------------------
 
-``make signoff THREADS=8`` in a fresh clone of commit f0adbc1, with an empty build folder. After the clock tree was written (``4_cts.odb``), the run was stopped, the clone was moved to commit a9d1ac1, and ``make signoff THREADS=8`` was started again. Between those commits only the route stage's inputs changed (``flow/clock_reach.tcl``, its place in the Makefile and the route stage's stamp) and the ECO stage's message numbers, so make rebuilt from global routing, and the stages up to the clock tree are those that a clean checkout of a9d1ac1 builds. One global route between the two was stopped after its first minute (the hook's first version, below).
+``make signoff THREADS=8`` in a fresh clone of commit f0adbc1, with an empty build folder. After the clock tree was written (``4_cts.odb``), the run was stopped, the clone was moved to commit d4f7abc, and ``make signoff THREADS=8`` was started again; that global route was stopped after its first minute (the hook's first version, below), and the run was started once more at commit a9d1ac1. Between those commits only the route stage's inputs changed (``flow/clock_reach.tcl``, its place in the Makefile and the route stage's stamp) and the ECO stage's message numbers, so make rebuilt from global routing, and the stages up to the clock tree are those that a clean checkout of a9d1ac1 builds. Once the ECO's session at TT had found no clock pin over the figure, the run was stopped at the start of sign-off, the pending list was emptied (commit 7683a35, which changes no stage's input), and ``make signoff`` was started a last time; every stage was up to date and it went straight to the sign-off run. No single uninterrupted ``make signoff`` of one commit was run.
 
 Stage times on this machine, eight threads:
 
@@ -63,3 +63,43 @@ The router ended with no violation and no antenna violation after 4 h 49 min. Th
    [INFO FLW-0983] Hold 4.8 ps in shift at TT on u_clock_island.u_reset_sync.first_stage$_DFF_P_/D
 
 Its session at TT (``flow/eco_clock_slew.tcl``) found no register clock pin over 57 ps of slew, where the fifth pass's found the enable flop at 66 ps: on the ECO's extraction the buffer before global routing has taken that pin under the limit. The ECO's own func hold after its swaps is +6.3 ps, against -2.1 ps in the fifth pass.
+
+Sign-off
+--------
+
+``signoff run signoff/jihlava_psr.toml --record``, the first step of that ``make signoff``, with an empty pending list:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... die_area_um2=36242 ... power_mw=77.906 period_ns=1 setup_slack_ns=0.030956 hold_slack_ns=0.001844 ...
+   SIGNOFF PASS jihlava_psr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone had no locked limits beside it, so ``lock`` had nothing to compare; ``signoff run signoff/jihlava_psr.toml --only lock`` in the project checkout gave ``PASS lock 2 of 2 items passed``.
+
+Setup +31.0 ps in func and mbist at SS (``patch_wdata[192]`` into ``u_edit_path.edit_superseded[2]``). Hold passes in all three modes at all three corners: func +10.5 ps at SS, +16.0 ps at TT, +6.6 ps at FF (``buf_wdata[117]`` into ``u_mem00`` write data); shift +1.8 ps at FF on ``rst_core_n`` into the reset synchronizer's first stage; mbist +9.3 ps at FF. Register clock-pin slew at most 50.6 ps at TT (``u_edit_path.u_matcher.match_depth[38]``), 0 of 11,381 pins over 60: the enable flop is no longer the worst. Port registers within 45.9 ps of the mean at SS (func; 47.7 ps in shift, whose bar is 500), 32.5 ps at TT and 25.2 ps at FF. Static drop 1.54% (VDD) and 1.94% (VSS) at peak, power 77.91 mW at TT. ``runs/worst-paths.rst`` holds the worst setup and hold path of each mode.
+
+The project's own checks in the same ``make signoff``:
+
+.. code-block:: text
+
+   FLOORPLAN CHECK PASSED
+   CELL MIX PASS                 SLVT 3,840 cells (6.0%), 402.6 um2 (4.1%)
+   CLOCK TREE CHECK PASSED at SS insertion mean 396.3 ps, 5% to 95% 378.7 to 414.0 ps; port registers +31.0 ps at most
+   CLOCK TREE CHECK PASSED at TT register clock-pin slew at most 50.6 ps, 0 of 11,379 over 60 ps
+   CLOCK TREE CHECK PASSED at FF
+
+The run was then stopped while ``scripts/views.py`` wrote the hand-off views, so the views check, the peak-power check (with the BIST part of the peak run), the scan shift, the four-state, copy-limit and idle-ratio checks did not run in it. The four-state and copy-limit checks passed in the CI run of commit a9d1ac1 (``make ci``, which runs both on the RTL).
+
+What stays open
+---------------
+
+- The BIST part's drop in our own peak check, 2.40% (VDD) and 2.77% (VSS) on the fifth pass's block; not run on this block.
+- The views, peak-power, scan-shift and idle-ratio checks on this block.
+- Hold keeps 1.8 ps at worst (shift at FF), not 15 ps.
+- One uninterrupted ``make signoff`` of the final commit from a clean checkout.
