@@ -3,14 +3,14 @@ Jihlava-PSR integration notes
 
 Jihlava-PSR is the Protocol Buffers patch serializer, one of the 16 engines of the RPC offload chip. It is a flat ASAP7 block of 232.632 x 155.790 um with 11 SRAM macros inside, clocked at 1.0 GHz on ``clk_core``, 400 MHz on ``hclk`` and 25 MHz on ``tck``. These notes are for placing, supplying, clocking and timing it at the top level.
 
-Every figure here comes from the views of the routed block of the fifth pass (run record "Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop", flow of commit a54eb6a), built by ``make views`` and read back by ``make check-views`` within ``make signoff``, unless the text names another source. That block is not signed off: one miss stands in the pending list with its figure (one register clock pin at 66.1 ps of slew at TT). Against release 1.0, its gated tree runs later by the root gate's driver in RVT (the reference registers 5 to 9 ps later at SS than in release 1.0), and its hold passes in every mode.
+Every figure here comes from the views of the routed block of the seventh pass (run record "Seventh pass: one uninterrupted make signoff from a clean checkout", commit 9cb2b49), built by ``make views`` and read back by ``make check-views`` within ``make signoff``, unless the text names another source. That block is signed off. Against the fifth pass, the root gate's enable flop has a clock buffer of its own, made before global routing, and the latest ``clk_core`` register in the models is 8.5 ps earlier at SS.
 
 Pins and sides
 --------------
 
 Pins follow the plan (section Pin plan). They are placed by script in bus order, evenly over their stretch and on the layer's tracks, and each is a 0.024 x 0.384 um shape at the die edge. The north edge has no pins.
 
-.. list-table:: Pins in the abstract (views of the fifth pass)
+.. list-table:: Pins in the abstract (views of the seventh pass)
    :header-rows: 1
 
    * - Interface
@@ -109,7 +109,7 @@ In shift mode all three clock pins run at 10 ns from the tester, with 300 ps of 
 
 The block's port budgets count from each clock's mean arrival at its registers. The constraints pick the register nearest that mean as the reference, and the plain SDC of each corner adds the reference register's arrival to every budget. The models carry the spread of the registers' arrivals as the clock pin's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-.. list-table:: Clock arrival at the registers, rising edge, func mode (views of the fifth pass)
+.. list-table:: Clock arrival at the registers, rising edge, func mode (views of the seventh pass)
    :header-rows: 1
 
    * - Clock
@@ -118,40 +118,40 @@ The block's port budgets count from each clock's mean arrival at its registers. 
      - Earliest to latest register in the model (ps)
    * - ``clk_core``
      - SS
-     - 370.8 to 425.5
-     - 337.1 to 449.2
+     - 370.4 to 422.4
+     - 336.3 to 440.7
    * - ``clk_core``
      - TT
-     - 272.5 to 312.5
-     - 255.7 to 340.7
+     - 272.0 to 309.8
+     - 249.0 to 331.1
    * - ``clk_core``
      - FF
-     - 217.3 to 247.8
-     - 204.4 to 279.6
+     - 215.7 to 246.3
+     - 198.9 to 269.4
    * - ``hclk``
      - SS
-     - 129.4 to 148.5
-     - 103.7 to 136.3
+     - 128.7 to 147.8
+     - 103.1 to 135.7
    * - ``hclk``
      - TT
-     - 94.5 to 108.3
-     - 82.0 to 105.5
+     - 94.1 to 107.9
+     - 81.6 to 105.1
    * - ``hclk``
      - FF
-     - 76.1 to 86.9
-     - 68.7 to 87.0
+     - 75.8 to 86.7
+     - 68.3 to 86.7
    * - ``tck``
      - SS
-     - 160.0 to 182.1
-     - 130.2 to 146.2
+     - 159.6 to 182.1
+     - 130.2 to 146.8
    * - ``tck``
      - TT
-     - 117.8 to 134.2
-     - 102.2 to 113.3
+     - 117.0 to 133.4
+     - 102.0 to 113.6
    * - ``tck``
      - FF
-     - 94.2 to 107.2
-     - 85.7 to 94.7
+     - 93.9 to 106.9
+     - 85.1 to 94.4
 
 The early and late arrivals of the reference register differ mostly by the 5% derates of the constraints. The model's range has no derate and covers every register of the clock.
 
@@ -355,21 +355,21 @@ For each corner the top reads the late model for setup and the early model for h
 
 ``make check-views`` times the block's own netlist with its SPEF and the model in a top of its own against the same plain SDC, with no derates on either side, and compares the setup and hold slack at every port.
 
-.. list-table:: Model against the block, largest difference in port slack (views of the fifth pass)
+.. list-table:: Model against the block, largest difference in port slack (views of the seventh pass)
    :header-rows: 1
 
    * - Corner
      - Functional ports (limit 10 ps)
      - Scan ports (limit 30 ps)
    * - SS
-     - 8.5 ps, ``m_axis_tlast`` setup
-     - 14.9 ps, ``scan_in[23]`` setup
+     - 8.6 ps, ``m_axis_tvalid`` setup
+     - 13.7 ps, ``scan_out[18]`` setup
    * - TT
      - 6.5 ps, ``m_axis_tvalid`` setup
-     - 13.4 ps, ``scan_out[18]`` setup
+     - 13.2 ps, ``scan_out[18]`` setup
    * - FF
      - 6.0 ps, ``m_axis_tvalid`` setup
-     - 13.3 ps, ``scan_out[18]`` setup
+     - 13.1 ps, ``scan_out[18]`` setup
 
 The model's clock sees no slew at its pin, which makes every clock-to-output arc about 5 ps early at SS. The model also holds each port's wire as a lumped load. The scan chain ends are buffered next to their flops, far from the south edge, so the scan ports differ most.
 

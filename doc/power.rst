@@ -10,7 +10,7 @@ Power
 
 The peak workload is the larger of two parts, back-to-back 8 KB messages with edits at every nesting level, and memory BIST on all 11 macros at once. The bench run ``+test=peak`` holds both. It sends the four messages of the ``peak`` case and then starts BIST through the test access port, and it prints a pair of marks for each part and a pair of peak marks. The sign-off power check averages power between the peak marks, so the peak marks must stand on the part that draws more.
 
-We measured each part with the sign-off power and IR checks on the routed block of release 1.0 (flow of commit dfb4bf9, run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"). Each part had its own copy of the sign-off configuration, in which only the window differs (``make power-peak``). The first full sign-off run gave 73.81 mW (traffic) and 70.93 mW (BIST) on its block, with 4.92 and 3.71 mW in the clock tree; the local clock gates of the third pass (1,206 in place of 204) and their buffers raised the clock tree to the figures below. The fifth pass's block (flow of commit a54eb6a, run record "Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop"), whose ECO differs by three threshold swaps, gave the same figures to the hundredth in its own ``make signoff``.
+We measured each part with the sign-off power and IR checks on the routed block of the seventh pass (commit 9cb2b49, run record "Seventh pass: one uninterrupted make signoff from a clean checkout"). Each part had its own copy of the sign-off configuration, in which only the window differs (``make power-peak``). The first full sign-off run gave 73.81 mW (traffic) and 70.93 mW (BIST) on its block, with 4.92 and 3.71 mW in the clock tree; the local clock gates of the third pass (1,206 in place of 204) and their buffers raised the clock tree to the figures below. The block of release 1.0 gave 77.94 mW and 74.59 mW.
 
 .. list-table:: Power of each part of the peak run (mW, TT, estimate)
    :header-rows: 1
@@ -24,15 +24,15 @@ We measured each part with the sign-off power and IR checks on the routed block 
    * - back-to-back traffic
      - 6,217.5 to 9,400.5
      - 8.09
-     - 9.17
+     - 9.14
      - 60.68
-     - 77.94
+     - 77.90
    * - BIST on all 11 macros
      - 10,189 to 12,724
-     - 6.46
-     - 7.45
+     - 6.45
+     - 7.42
      - 60.67
-     - 74.59
+     - 74.55
 
 Traffic draws 3.4 mW more than BIST, so the peak marks stand on the traffic part. The figures in the rest of this paragraph are from the first full sign-off run's block. BIST draws more in combinational cells (4.01 mW against 3.33 mW), because it sends one address and one data value to all 11 wrappers, whose 1,312 data inputs hang on the placement's buffer trees (3.08 mW in those buffers against 1.09 mW in traffic). Its flops and its clock tree draw less (2.49 mW against 4.79 mW, and 3.71 mW against 4.92 mW), since the datapath holds still. The macro column is nearly the same in both parts, because the power check adds the stated power of each macro at one access a cycle (29.5 mW for all 11) whatever the run does, and the fakeram Liberty views add 2.69 mW a macro for clock-pin energy on every core clock edge (29.6 mW) and 0.129 mW a macro of leakage (1.42 mW). The peak figure therefore counts every macro at full rate on top of the traffic's logic, which bounds BIST too, since BIST cannot access a macro more than once a cycle. Its macro share counts the SRAM clock twice, once in the stated figure and once in the Liberty view, so the peak is high by up to 29.6 mW. We keep that margin, since the stated figures are themselves estimates.
 
@@ -50,9 +50,9 @@ For the top level, the power of the three workloads follows. The sign-off figure
    * - peak, for the grid
      - sign-off power check, traffic part of ``+test=peak``
      - 8.09
-     - 9.17
+     - 9.14
      - 60.68
-     - 77.94
+     - 77.90
    * - peak, by accesses (first full sign-off run's block, not run again)
      - idle-ratio check on the traffic part of ``+test=peak``, in its run against the peak test, with chip enables from the sign-off power check
      - 7.97
@@ -72,7 +72,7 @@ For the top level, the power of the three workloads follows. The sign-off figure
      - 1.42
      - 1.76
 
-All rows but the second come from the routed block of release 1.0 (``make signoff`` on the flow of commit dfb4bf9). Logic cells are the sequential and combinational cells with their leakage, and the clock tree is the clock network of the power report (buffers, gates and the wires they drive). The idle-ratio check takes the SRAMs as black boxes, so its cell figures leave out the load of the macro pins (0.27 mW at peak). The run record "Idle to full-load cell power" reconciles the two methods. In idle the core clock is stopped at the root gate, and what remains is leakage and the ungated ``hclk`` and ``tck`` trees.
+The first row comes from the seventh pass's block, and the last two from the routed block of release 1.0 (``make signoff`` on the flow of commit dfb4bf9). Logic cells are the sequential and combinational cells with their leakage, and the clock tree is the clock network of the power report (buffers, gates and the wires they drive). The idle-ratio check takes the SRAMs as black boxes, so its cell figures leave out the load of the macro pins (0.27 mW at peak). The run record "Idle to full-load cell power" reconciles the two methods. In idle the core clock is stopped at the root gate, and what remains is leakage and the ungated ``hclk`` and ``tck`` trees.
 
 On the first full sign-off run's block the sustained run drew 1.8 mW more in cells than the peak run's traffic (14.51 mW against 12.75 mW); on the release block it draws 18.95 mW in cells against 17.26 mW in the sign-off power check's traffic part. The specification's peak is the peak case or BIST, so the grid is designed for the peak run, but the sustained workload would raise the grid's current by about 2.4%, and its drop likewise.
 
@@ -81,7 +81,7 @@ Bump map
 
 Bumps sit at (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD where i + j is even, each on a 16 um pad. The die (232.6 x 155.8 um) holds five columns and three rows of them, eight VDD and seven VSS. The sign-off IR check feeds each net at three points, 6 um apart, on each of the two straps of its net under each of its pads.
 
-The current of each bump is what the IR check's solution sends out of its feed points on M9. It comes from the traffic part of the peak run on the routed block of release 1.0, with the present grid. Each rail carries 111.3 mA at peak and 139.2 mA at 1.25 times peak (``make ir-map``).
+The current of each bump is what the IR check's solution sends out of its feed points on M9. It comes from the traffic part of the peak run on the routed block of the seventh pass. Each rail carries 111.3 mA at peak and 139.1 mA at 1.25 times peak (``make ir-map``).
 
 .. list-table:: Bumps and their current (mA, estimate)
    :header-rows: 1
@@ -95,7 +95,7 @@ The current of each bump is what the IR check's solution sends out of its feed p
      - 25, 25
      - VDD
      - 10.7
-     - 13.4
+     - 13.3
    * - 2, 0
      - 125, 25
      - VDD
@@ -160,7 +160,7 @@ The current of each bump is what the IR check's solution sends out of its feed p
      - 75, 125
      - VSS
      - 17.4
-     - 21.8
+     - 21.7
    * - 3, 2
      - 175, 125
      - VSS
@@ -264,7 +264,7 @@ A track is counted as taken over the length where it runs within the layer's spa
 Static IR drop
 --------------
 
-The sign-off IR check solves the drop of each rail at the peak power, with every cell and macro drawing its share and ideal supplies at the feed points. On the routed block of release 1.0, with the present grid (run record "Fourth pass: the ECO's database, one clock pin and a reset hold in shift"):
+The sign-off IR check solves the drop of each rail at the peak power, with every cell and macro drawing its share and ideal supplies at the feed points. On the routed block of the seventh pass (run record "Seventh pass: one uninterrupted make signoff from a clean checkout"):
 
 .. list-table:: Static drop at peak and at 1.25 times peak (estimate)
    :header-rows: 1
@@ -281,17 +281,17 @@ The sign-off IR check solves the drop of each rail at the peak power, with every
      - index bank ``u_mem05``
    * - VSS
      - 1.94% (13.6 mV)
-     - 2.43%
+     - 2.42%
      - 3%
      - buffer macro ``u_mem10``
 
 .. figure:: ../runs/ir-drop.png
 
-   Drop of VDD and rise of VSS on the traffic part of the peak run, release 1.0 block. White squares are the pads of the rail's own bumps and grey ones those of the other rail. A coloured square marks each macro's supply point. The picture is generated by ``make ir-map`` from the IR check's output.
+   Drop of VDD and rise of VSS on the traffic part of the peak run, seventh pass's block. White squares are the pads of the rail's own bumps and grey ones those of the other rail. A coloured square marks each macro's supply point. The picture is generated by ``make ir-map`` from the IR check's output.
 
 The grid study (run record "Power grid and static IR drop") predicted 1.53% and 1.92% for this grid on the first pass's layout and power, close to what the routed block gives.
 
-The BIST part of the peak run draws 3.4 mW less than traffic, but drops more: 2.40% on VDD at (194.9, 21.9) um and 2.77% on VSS at (54.9, 127.4) um, against 2.4% at peak (``make power-peak``, which fails on it). In both parts the macros draw the same stated power, so the difference lies in the cells. We read the per-cell power that the sign-off IR check of each part gave its solver, and the release block's netlist. The worst points are the buffers on the macros' write data: ``place9098`` drives ``wd_in[47]`` of ``u_mem08`` and ``u_mem09``, and ``place8587`` drives ``wd_in[63]`` of ``u_mem00`` and ``u_mem02``. In a 30 x 30 um box around the VDD point the cells draw 1.253 mW in BIST against 0.282 mW in traffic. Beside the data buffers sit the buffers of one net, the BIST data value: a single AND2 (``_61926_``), fed by ``u_mem00.test_value`` (synthesis kept one such register for all wrappers), drives 29 buffers and 608 gates, each of whose outputs reaches a macro's ``wd_in`` within four cells. In BIST this tree draws 0.184 mW in its buffers and 0.383 mW in its 608 gates, in traffic almost nothing (0.047 mW). So the cause is local: BIST toggles the write data of every macro together, and the cells that carry it stand at the macros' data pins, between the bump groups. The specification's peak is the part that draws more, which is traffic, and the sign-off IR check passes on it, but the grid does not hold the BIST part to the same bar. This is open: a denser mesh at the macros' data pins, or a data value registered in each wrapper and placed beside it, needs a new floorplan or RTL change and a new route, and was not attempted.
+The BIST part of the peak run draws 3.4 mW less than traffic, but drops more: 2.38% on VDD at (195.0, 21.9) um and 2.87% on VSS at (54.9, 127.4) um, against 2.4% at peak (``make power-peak``, which fails on the VSS figure). The release block gave 2.40% and 2.77% at the same two places. In both parts the macros draw the same stated power, so the difference lies in the cells. On the release block we read the per-cell power that the sign-off IR check of each part gave its solver, and the netlist. The seventh pass's block has its worst points on the same two buffers. The worst points are the buffers on the macros' write data: ``place9098`` drives ``wd_in[47]`` of ``u_mem08`` and ``u_mem09``, and ``place8587`` drives ``wd_in[63]`` of ``u_mem00`` and ``u_mem02``. In a 30 x 30 um box around the VDD point the cells draw 1.253 mW in BIST against 0.282 mW in traffic. Beside the data buffers sit the buffers of one net, the BIST data value: a single AND2 (``_61926_``), fed by ``u_mem00.test_value`` (synthesis kept one such register for all wrappers), drives 29 buffers and 608 gates, each of whose outputs reaches a macro's ``wd_in`` within four cells. In BIST this tree draws 0.184 mW in its buffers and 0.383 mW in its 608 gates, in traffic almost nothing (0.047 mW). So the cause is local: BIST toggles the write data of every macro together, and the cells that carry it stand at the macros' data pins, between the bump groups. The specification's peak is the part that draws more, which is traffic, and the sign-off IR check passes on it, but the grid does not hold the BIST part to the same bar. This is open: a denser mesh at the macros' data pins, or a data value registered in each wrapper and placed beside it, needs a new floorplan or RTL change and a new route, and was not attempted.
 
 Not run
 -------
