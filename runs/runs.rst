@@ -294,3 +294,39 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass; clock-pin slew 50.6 ps at TT
      - -
      - Sixth pass: the enable flop's clock buffer before global routing, from a fresh clone
+   * - seventh pass: global route (9cb2b49, one uninterrupted make signoff from a clean checkout)
+     - global route
+     - +30.2
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - Seventh pass: one uninterrupted make signoff from a clean checkout
+   * - seventh pass: detailed route
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations after 4 h 48 min
+     - -
+     - Seventh pass: one uninterrupted make signoff from a clean checkout
+   * - seventh pass: ECO by swaps
+     - ECO
+     - +29.8 (ECO extraction)
+     - 0
+     - +5.1 (ECO extraction, func)
+     - 0
+     - -
+     - -
+     - Seventh pass: one uninterrupted make signoff from a clean checkout
+   * - seventh pass: sign-off (SIGNOFF PASS, 28 checks)
+     - GDS
+     - +29.8 (sign-off, func and mbist)
+     - 0
+     - +1.3 (sign-off, shift, FF); func +5.2 at FF
+     - -
+     - routing, DRC and LVS pass; clock-pin slew 49.6 ps at TT
+     - -
+     - Seventh pass: one uninterrupted make signoff from a clean checkout
