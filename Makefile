@@ -65,7 +65,7 @@ $(eval $(call stamp,floorplan,flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl f
 $(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/checks.tcl flow/layer_rc.tcl))
 $(eval $(call stamp,place,flow/supplies.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
-$(eval $(call stamp,route,flow/config.mk flow/clock_reach.tcl))
+$(eval $(call stamp,route,flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_reach.tcl))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/layer_rc.tcl))
 $(eval $(call stamp,final,flow/final.tcl))
 
@@ -91,12 +91,13 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS_LATE) clean_cts
 	$(ORFS_LATE) cts
 
-# Register clock pins far from their leaf driver get a buffer of their own before global routing
-# (flow/clock_reach.tcl). The hook is given here, with the route stage, so that the stages before it
-# keep their inputs.
+# The route stage's hooks set the layer adjustments and the hold margin of its repair, and give
+# register clock pins far from their leaf driver a buffer of their own (flow/grt_pre.tcl). They are
+# given here, with the route stage, so that the stages before it keep their inputs.
 $(RESULTS)/5_2_detailed.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 	$(ORFS_LATE) clean_route
-	$(ORFS_LATE) route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/clock_reach.tcl
+	$(ORFS_LATE) route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl \
+		POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_post.tcl
 	cp $(RESULTS)/5_route.odb $@
 
 # The ECO starts from the detailed route each time, and writes 5_route.odb, which the flow finishes.
