@@ -194,6 +194,7 @@ module jihlava_psr #(
   logic        bist_enable;
   logic        bist_write;
   logic        bist_value;
+  logic        bist_data;
   logic [7:0]  bist_address;
   logic        bist_clear;
   logic [10:0] bist_macro_fail;
@@ -473,6 +474,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[0])
@@ -490,6 +492,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[1])
@@ -507,6 +510,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[2])
@@ -524,6 +528,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[3])
@@ -541,6 +546,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[4])
@@ -558,6 +564,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[5])
@@ -575,6 +582,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[6])
@@ -592,6 +600,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[7])
@@ -609,6 +618,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[8])
@@ -626,6 +636,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[9])
@@ -643,6 +654,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_macro_fail[10])
@@ -728,6 +740,7 @@ module jihlava_psr #(
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_value   (bist_value),
+    .bist_data    (bist_data),
     .bist_address (bist_address),
     .bist_clear   (bist_clear),
     .macro_fail   (bist_macro_fail),

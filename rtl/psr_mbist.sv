@@ -11,7 +11,8 @@ module psr_mbist (
   output logic        bist_select,
   output logic        bist_enable,
   output logic        bist_write,
-  output logic        bist_value,
+  output logic        bist_value,            // read background or write value
+  output logic        bist_data,             // write value of the element
   output logic [7:0]  bist_address,
   output logic        bist_clear,
   input  logic [10:0] macro_fail,
@@ -75,6 +76,7 @@ module psr_mbist (
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
       bist_value <= 1'b0;
+      bist_data <= 1'b0;
       bist_address <= 8'd0;
       bist_clear <= 1'b0;
       result_pass <= 11'd0;
@@ -115,6 +117,9 @@ module psr_mbist (
           bist_enable <= 1'b1;
           bist_write <= write_op;
           bist_value <= write_op ? write_value : read_value;
+          // The write data follows the element, not the operation, so the data pins of all macros change
+          // only between elements and not on every cycle of r0 w1 and r1 w0.
+          bist_data <= write_value;
           bist_address <= address;
           if (two_ops && !second_op) begin
             second_op <= 1'b1;

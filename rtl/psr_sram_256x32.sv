@@ -13,6 +13,7 @@ module psr_sram_256x32 (
   input  logic           bist_enable,
   input  logic           bist_write,
   input  logic           bist_value,
+  input  logic           bist_data,
   input  logic [7:0]     bist_address,
   input  logic           bist_clear,
   output logic           bist_fail
@@ -21,6 +22,7 @@ module psr_sram_256x32 (
   logic           test_enable;
   logic           test_write;
   logic           test_value;
+  logic           test_data;
   logic [7:0]     test_address;
   logic           check_pending;
   logic           check_value;
@@ -46,6 +48,7 @@ module psr_sram_256x32 (
   always_ff @(posedge clk) begin
     test_write <= bist_write;
     test_value <= bist_value;
+    test_data <= bist_data;
     test_address <= bist_address[7:0];
     check_value <= test_value;
   end
@@ -54,7 +57,7 @@ module psr_sram_256x32 (
   assign macro_ce = bist_select ? test_enable : ce;
   assign macro_we = bist_select ? test_write : we;
   assign macro_address = bist_select ? test_address : address;
-  assign macro_wdata = bist_select ? {32{test_value}} : wdata;
+  assign macro_wdata = bist_select ? {32{test_data}} : wdata;
 
   fakeram7_256x32 u_ram (
     .rd_out  (macro_rdata),

@@ -4,14 +4,14 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 ![Routed layout](runs/routed.png)
 
-**SIGNOFF PASS.** The present block is the RTL and constraints of release 1.0 with the flow of commit 9cb2b49 (run record "Seventh pass: one uninterrupted make signoff from a clean checkout"). One `make signoff THREADS=8` in a fresh clone of that commit, beside the locked limits and with an empty build folder, built it to GDS and ran every check without a stop. Its first step, `signoff run signoff/jihlava_psr.toml --record`, gave **SIGNOFF PASS: 28 checks pass**, `lock` among them, with an empty `signoff/pending`. The commits after 9cb2b49 change only documents, pictures and run records, so a clean checkout of the last commit builds the same stages. No `--release` run was made on this block.
+**SIGNOFF PASS.** The present block is the RTL and constraints of release 1.0 with the flow of commit 9cb2b49 (run record "Seventh pass: one uninterrupted make signoff from a clean checkout"). One `make signoff THREADS=8` in a fresh clone of that commit, beside the locked limits and with an empty build folder, built it to GDS and ran every check without a stop. Its first step, `signoff run signoff/jihlava_psr.toml --record`, gave **SIGNOFF PASS: 28 checks pass**, `lock` among them, with an empty `signoff/pending`. The commits after 9cb2b49 up to 9db5b87 change only documents, pictures and run records. The later change of the BIST write data (RTL freeze) changes the RTL, so the block must be built again from synthesis before its figures stand for it. No `--release` run was made on this block.
 
 - Closed: setup +29.8 ps in func and mbist at SS; hold in func, shift and mbist at every corner (+1.3 ps at worst, `rst_core_n` in shift at FF); port registers within 50 ps of the mean arrival at every corner (45.5 ps at SS); register clock-pin slew at most 49.6 ps at TT (limit 60); slew and capacitance; static IR drop at peak (1.54% VDD, 1.94% VSS against 2.4%); routing, DRC, LVS, the RTL match, equivalence, crossings, the bench on RTL and on both netlists, coverage and mutants, the die area goal; and our own floorplan, SLVT share, clock-tree, views, scan-shift, four-state, copy-limit and idle-ratio checks.
 - Open: our own peak check fails on the BIST part of the peak run (VSS 2.87% against 2.4%), and hold keeps 1.3 ps, not the 15 ps margin asked for (Open items).
 
 ## RTL freeze
 
-The RTL was frozen at commit 99a4a5e. It has changed once since, at commit 4b2c9b9, for a reason from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 99a4a5e. It has changed twice since. The first change, at commit 4b2c9b9, came from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). The second change came from the BIST part of our own peak check: in BIST the macros' write data now hold the write value of the current March element and change only between elements (power note, Static IR drop). The RTL bench, coverage and mutants pass on it, and no block has been built from it yet. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -76,7 +76,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 
 `signoff/pending` is empty: the seventh pass's sign-off run passed every check. What our own checks and the requirements still leave open:
 
-- Our own peak check fails on the BIST part of the peak run: 2.38% on VDD (within 2.4%) and 2.87% on VSS at peak, at two buffers on the macros' write data (release block: 2.40% and 2.77% at the same places). The per-cell power of both parts puts the cause at the BIST data value, which synthesis keeps in one register (the wrappers' equal registers merged), and which one AND2 and 29 buffers carry to 608 gates at the macros' data pins, toggling for all macros together (power note, Static IR drop). A denser mesh there or a data value kept in each wrapper would need a new floorplan or a synthesis change and a new route of about five hours; neither was tried. The sign-off IR check judges the traffic part, the specification's peak, at 1.54% and 1.94%.
+- Our own peak check fails on the BIST part of the peak run: 2.38% on VDD (within 2.4%) and 2.87% on VSS at peak, at two buffers on the macros' write data (release block: 2.40% and 2.77% at the same places). The per-cell power of both parts puts the cause at the BIST data value, which synthesis keeps in one register (the wrappers' equal registers merged), and which one AND2 and 29 buffers carry to 608 gates at the macros' data pins, toggling for all macros together (power note, Static IR drop). The RTL now holds the write data for a whole element, which removes that toggling, but the figures are from the block before the change, and `make power-peak` has not been run on a block built from it. The sign-off IR check judges the traffic part, the specification's peak, at 1.54% and 1.94%.
 - Hold margin: hold passes by 1.3 ps at worst (`rst_core_n` into the reset synchronizer's first stage, shift, FF) and func by 5.1 ps at SS and 5.2 ps at FF, not by the 15 ps that the flow keeps before routing. On the sixth pass's block, with the views' netlist, SPEF and SDC in OpenSTA at FF, 245 func, 246 shift and 229 mbist endpoints had less than 15 ps, most of them scan inputs in the emit unit and SRAM data pins, and 5, 6 and 2 had less than 10 ps. The margin is spent between global route and the routed extraction and by the ECO's clock swaps for the port registers. Buffers after routing need a detailed route of the whole block in the ECO stage (`ECO_NEW_CELLS = 1`), which stopped with DRT-1231 after two passes of about 5,500 violations in two earlier runs and stays off.
 - The detailed router is not repeatable at a fixed thread count here: from the same global route, the seventh pass's track assignment and passes differed from the sixth pass's, and its slack by up to 5 ps. A rebuild therefore gives a block that differs in detail from the one recorded.
 - One mutant survives (the bars allow it): AHB address bit 9 held during an ERROR response, which never reaches an output under legal inputs.
