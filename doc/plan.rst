@@ -64,7 +64,7 @@ Two slots work as a ping-pong pair. A slot holds one message buffer, one field i
 
 Every SRAM sits behind a ``psr_sram_*`` wrapper that holds the BIST mux and comparator, every clock gate behind ``psr_icg`` and every synchronizer behind ``psr_sync``.
 
-In BIST the sequencer sends one operation a cycle to all 11 wrappers on common lines, and each wrapper registers it once more in front of its macro. Two of these lines carry data. ``bist_data`` is the write value of the current March element and drives every data input of the macro, so the 1,312 data inputs change only between elements. ``bist_value`` is the read background on a read and the write value on a write, and the wrapper compares the read data against it in the cycle after the read.
+In BIST the sequencer sends one operation a cycle to all 11 wrappers on common lines, and each wrapper registers it once more in front of its macro. Two of these lines carry data. ``bist_data`` is the write value of the current March element and drives every data input of the macro, so the 1,312 data inputs change only between elements. ``bist_value`` is the read background of the current element, and the wrapper compares the read data against it in the cycle after the read.
 
 Conventions
 ~~~~~~~~~~~

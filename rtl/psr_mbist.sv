@@ -11,7 +11,7 @@ module psr_mbist (
   output logic        bist_select,
   output logic        bist_enable,
   output logic        bist_write,
-  output logic        bist_value,            // read background or write value
+  output logic        bist_value,            // read background of the element
   output logic        bist_data,             // write value of the element
   output logic [7:0]  bist_address,
   output logic        bist_clear,
@@ -116,9 +116,9 @@ module psr_mbist (
         MARCH: begin
           bist_enable <= 1'b1;
           bist_write <= write_op;
-          bist_value <= write_op ? write_value : read_value;
-          // The write data follows the element, not the operation, so the data pins of all macros change
-          // only between elements and not on every cycle of r0 w1 and r1 w0.
+          // Both values follow the element, not the operation, so the macros' data pins and the
+          // comparators change only between elements and not on every cycle of r0 w1 and r1 w0.
+          bist_value <= read_value;
           bist_data <= write_value;
           bist_address <= address;
           if (two_ops && !second_op) begin
