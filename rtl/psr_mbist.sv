@@ -11,7 +11,8 @@ module psr_mbist (
   output logic        bist_select,
   output logic        bist_enable,
   output logic        bist_write,
-  output logic        bist_value,
+  output logic        bist_value,            // read background of the element
+  output logic        bist_data,             // write value of the element
   output logic [7:0]  bist_address,
   output logic        bist_clear,
   input  logic [10:0] macro_fail,
@@ -75,6 +76,7 @@ module psr_mbist (
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
       bist_value <= 1'b0;
+      bist_data <= 1'b0;
       bist_address <= 8'd0;
       bist_clear <= 1'b0;
       result_pass <= 11'd0;
@@ -114,7 +116,10 @@ module psr_mbist (
         MARCH: begin
           bist_enable <= 1'b1;
           bist_write <= write_op;
-          bist_value <= write_op ? write_value : read_value;
+          // Both values follow the element, not the operation, so the macros' data pins and the
+          // comparators change only between elements and not on every cycle of r0 w1 and r1 w0.
+          bist_value <= read_value;
+          bist_data <= write_value;
           bist_address <= address;
           if (two_ops && !second_op) begin
             second_op <= 1'b1;
