@@ -15,9 +15,10 @@ DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP
 	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # Slack that the routed block must keep on its own extraction, and the farthest that a port register
-# may lie after the mean clock arrival, in ps, or the ECO stage repairs them.
+# may lie after the mean clock arrival, in ps, or the ECO stage repairs them. Hold is repaired by
+# threshold swaps to the 15 ps that sign-off should keep, as far as setup through each cell allows.
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 15
 ECO_PORT_TARGET ?= 30
 # With 1, clock pins over the slew figure get a buffer, test-mode hold endpoints under the margin a
 # delay cell, and func hold that the swaps leave under it buffers, and the detailed router runs over
@@ -30,6 +31,8 @@ ECO_CLOCK_SLEW ?= 57
 # A test-mode hold endpoint gets a delay cell only where func setup through it keeps this much more
 # than ECO_SETUP_MARGIN, in ps.
 ECO_HOLD_SETUP_GUARD ?= 60
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_TARGET) $(ECO_NEW_CELLS) $(ECO_CLOCK_SLEW) \
+	$(ECO_HOLD_SETUP_GUARD)
 
 ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
@@ -56,7 +59,7 @@ final: $(RESULTS)/6_final.odb
 define stamp
 $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo "$(THREADS) $(DONT_USE) $(DONT_USE_LATE)"; } >$$@.new
+	@{ sha256sum $(2); echo "$(THREADS) $(DONT_USE) $(DONT_USE_LATE)";$(if $(3), echo "$(3)";) } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -66,7 +69,7 @@ $(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_st
 $(eval $(call stamp,place,flow/supplies.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
 $(eval $(call stamp,route,flow/config.mk flow/clock_reach.tcl))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/layer_rc.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/layer_rc.tcl,$(ECO_SETTINGS)))
 $(eval $(call stamp,final,flow/final.tcl))
 
 # STAGES

@@ -11,6 +11,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The reset input's first stage is timed for hold only in shift, where the tester drives rst_core_n
+# from the mean clock arrival with a zero minimum delay. The func constraints drop that check, so the
+# shift budget stands in for it here, and the hold swaps see that path too.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports rst_core_n]
+unset_path_exceptions -hold -from [get_ports rst_core_n]
+
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
