@@ -73,33 +73,35 @@ $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/
 $(eval $(call stamp,final,flow/final.tcl))
 
 # STAGES
-# Each stage is cleaned before it runs, because the flow does not track its hook scripts.
+# Each stage is cleaned before it runs, because the flow does not track its hook scripts. The flow's
+# do- targets run a stage without its own checks of file dates, which a fresh checkout over a kept
+# build folder would fail, since its sources are newer than every result.
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place-global.sha256
 	$(ORFS) clean_place
-	$(ORFS) 3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha256
 	$(ORFS) clean_resize
-	$(ORFS) place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS_LATE) clean_cts
-	$(ORFS_LATE) cts
+	$(ORFS_LATE) do-cts
 
 # Register clock pins far from their leaf driver get a buffer of their own before global routing
 # (flow/clock_reach.tcl). The hook is given here, with the route stage, so that the stages before it
 # keep their inputs.
 $(RESULTS)/5_2_detailed.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 	$(ORFS_LATE) clean_route
-	$(ORFS_LATE) route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/clock_reach.tcl
+	$(ORFS_LATE) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/clock_reach.tcl
 	cp $(RESULTS)/5_route.odb $@
 
 # The ECO starts from the detailed route each time, and writes 5_route.odb, which the flow finishes.
@@ -113,7 +115,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_detailed.odb $(STAMPS)/eco.sha256
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	$(ORFS_LATE) clean_finish
-	$(ORFS_LATE) finish
+	$(ORFS_LATE) do-finish do-gds
 
 # CHECKS
 # Keep-outs are judged on legalized cells, so the check reads the detailed placement.
