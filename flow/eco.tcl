@@ -13,7 +13,8 @@ set_propagated_clock [all_clocks]
 
 # The reset input's first stage is timed for hold only in shift, where the tester drives rst_core_n
 # from the mean clock arrival with a zero minimum delay. The func constraints drop that check, so the
-# shift budget stands in for it here, and the hold swaps see that path too.
+# shift budget stands in for it here, so that the ECO's hold figures and swaps include that path. The
+# stand-in reads about 4 ps below sign-off's shift figure on the same block.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports rst_core_n]
 unset_path_exceptions -hold -from [get_ports rst_core_n]

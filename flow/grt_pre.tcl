@@ -1,7 +1,8 @@
 # LAYER ADJUSTMENTS
-# The stock 0.25 on every layer left global routing at 33% on M2 and 2% on M7, and the detailed router
-# then spent 4 h 48 min, most of it on M2 end-of-line and spacing markers among the cells' pins.
-# Less capacity on M2 and M3 sends longer connections up to M5 to M7, which the grid leaves open.
+# The stock 0.25 on every layer left global routing at 33% of M2 and 2% of M7, and the detailed
+# router's first pass with 15,239 of its 26,316 markers on M2. Less capacity on M2 to M4 sends longer
+# connections up to M5 to M7, which the grid leaves open. The first pass then ends with 18,317 markers,
+# in about the same time.
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.3
