@@ -330,3 +330,57 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass; clock-pin slew 49.6 ps at TT
      - -
      - Seventh pass: one uninterrupted make signoff from a clean checkout
+   * - route8-m28: route-stage hold repair to 28 ps (seventh pass's clock tree)
+     - global route, stopped in hold repair
+     - -
+     - -
+     - +15.7 after 560 of about 8,265 endpoints
+     - -
+     - -
+     - -
+     - Eighth pass: hold margin, detailed-route time and the BIST data lines
+   * - route8: layer adjustments and the reset input's hold, global route
+     - global route
+     - +30.1
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - Eighth pass: hold margin, detailed-route time and the BIST data lines
+   * - route8: detailed route
+     - detailed route, stopped in its second pass
+     - -
+     - -
+     - -
+     - 0
+     - 18,317 router violations after the first pass (58 min 26 s)
+     - -
+     - Eighth pass: hold margin, detailed-route time and the BIST data lines
+   * - eco-hold: ECO hold swaps to 15 ps (seventh pass's detailed route)
+     - ECO
+     - +29.8 (ECO extraction)
+     - 0
+     - 273 RVT swaps; mbist +12.9 at FF (ECO session)
+     - 0
+     - -
+     - -
+     - Eighth pass: hold margin, detailed-route time and the BIST data lines
+   * - eco-hold: sign-off (SIGNOFF PASS)
+     - GDS
+     - +29.8 (sign-off, func and mbist)
+     - 0
+     - +1.5 (sign-off, shift, FF); func and mbist +12.9 at FF
+     - -
+     - routing, DRC and LVS pass; clock-pin slew 49.6 ps at TT
+     - -
+     - Eighth pass: hold margin, detailed-route time and the BIST data lines
+   * - BIST data lines and route-stage hooks (ff9bb5b), global route
+     - global route
+     - +30.5
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - Eighth pass: hold margin, detailed-route time and the BIST data lines

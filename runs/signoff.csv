@@ -15,10 +15,10 @@ jihlava_psr,core_area_um2,35407.4
 jihlava_psr,die_area_um2,36241.7
 jihlava_psr,excepted_endpoints,621
 jihlava_psr,exceptions,18
-jihlava_psr,hold_slack_ns,0.001265
+jihlava_psr,hold_slack_ns,0.001473
 jihlava_psr,max_delays_ns,11
 jihlava_psr,period_ns,1
-jihlava_psr,power_mw,77.9029
+jihlava_psr,power_mw,77.8978
 jihlava_psr,setup_slack_ns,0.029783
 jihlava_psr,synth_cells,51575
 jihlava_psr,timed_endpoints,77058
