@@ -2,6 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # The project's scripts read it too, so it reaches them even where the environment lacks it.
 export FLOW_HOME
 THREADS ?= 8
+# The detailed router takes most of the flow's time (4 h 41 min at 8 threads on the seventh pass), so the
+# route stage has a thread count of its own. Its result depends on it, so the route stamp carries it.
+ROUTE_THREADS ?= 14
 
 RESULTS := build/flow/results/asap7/jihlava_psr/base
 STAMPS := build/stamps
@@ -41,7 +44,7 @@ ORFS_LATE := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE_LATE)"
 
 .PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function \
 	fourstate copy-limit scan-shift cell-mix clock-tree idle-ratio power-peak ir-map grid-tracks views \
-	check-views ci signoff clean picture FORCE
+	check-views ci signoff signoff-checks clean picture FORCE
 all: final
 
 synth: $(RESULTS)/1_synth.odb
@@ -68,7 +71,7 @@ $(eval $(call stamp,floorplan,flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl f
 $(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/checks.tcl flow/layer_rc.tcl))
 $(eval $(call stamp,place,flow/supplies.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
-$(eval $(call stamp,route,flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_reach.tcl))
+$(eval $(call stamp,route,flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_reach.tcl,route threads $(ROUTE_THREADS)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/layer_rc.tcl,$(ECO_SETTINGS)))
 $(eval $(call stamp,final,flow/final.tcl))
 
@@ -101,7 +104,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 # given here, with the route stage, so that the stages before it keep their inputs.
 $(RESULTS)/5_2_detailed.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 	$(ORFS_LATE) clean_route
-	$(ORFS_LATE) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl \
+	$(ORFS_LATE) NUM_CORES=$(ROUTE_THREADS) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl \
 		POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_post.tcl
 	cp $(RESULTS)/5_route.odb $@
 
@@ -205,8 +208,12 @@ ci:
 
 # SIGN-OFF
 # Every check runs, whatever an earlier one gave, and the target fails if any of them failed.
-# signoff exits 0 on SIGNOFF OPEN, where every miss is on the pending list.
+# signoff exits 0 on SIGNOFF OPEN, where every miss is on the pending list. The idle-ratio run, the
+# longest of our own checks (about 55 minutes), runs beside the rest.
 signoff: final
+	$(MAKE) -k -j2 signoff-checks idle-ratio
+
+signoff-checks: final
 	status=0; \
 	signoff run signoff/jihlava_psr.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -217,7 +224,6 @@ signoff: final
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) copy-limit || status=1; \
-	$(MAKE) idle-ratio || status=1; \
 	exit $$status
 
 clean:

@@ -17,4 +17,22 @@ set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 unset_path_exceptions -hold -from [get_ports rst_core_n]
 
+# PORT BUDGETS
+# An input's hold slack moves with its capture register's clock arrival against the reference pin,
+# and the ECO's clock swaps after routing move leaves by tens of ps, while a port path has only one or
+# two cells for the ECO's hold swaps, already at the slowest flavour. On the seventh pass scan_in[17]
+# read 18.5 ps here and 8.9 routed (12.9 after the ECO), and ahb_hwdata[14] 18.1 here and 15.8 after
+# the ECO. The repair here gives every data input 10 ps more than the flow's margin, by an earlier
+# minimum arrival, and flow/grt_post.tcl returns the constraints' zero.
+set ::grt_port_budget 10
+set ::grt_port_groups [list \
+  $core {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid \
+         edit_data[*] edit_last edit_valid m_axis_tready scan_in[*]} \
+  [at_mean_arrival hclk] {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] \
+         ahb_hready hresetn} \
+  [at_mean_arrival tck] {tms tdi}]
+foreach {reference ports} $::grt_port_groups {
+  set_input_delay {*}$reference -min [expr {-$::grt_port_budget}] [get_ports $ports]
+}
+
 source $::env(FLOW_DIR)/clock_reach.tcl
