@@ -8,6 +8,42 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M7 0.15
 
+# CLOCK-GATE NETS
+# The tree builder runs once for each clock gate and gives every gate's output net and its first
+# buffered net a non-default rule of their own, as if each were a root: 1,160 rules on 2,339 nets of the
+# eighth pass's route, 2,304 of them behind the 1,152 local gates (ICGx2), with double spacing from
+# M1 up, in the densest rows. The intended rule is for the trunk only: the nets of the root gate's and
+# the ungated branches' trees keep theirs, and the local gates' nets take the default rule.
+set ndr_nets [dict create]
+set ndr_local [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  set name [$rule getName]
+  dict lappend ndr_nets $name $net
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne "u_clock_island.u_root_gate.u_cell"} {
+      dict set ndr_local $name 1
+    }
+  }
+}
+set ndr_kept 0
+set ndr_cleared 0
+dict for {name nets} $ndr_nets {
+  if {[dict exists $ndr_local $name]} {
+    foreach net $nets { $net setNonDefaultRule NULL }
+    incr ndr_cleared [llength $nets]
+  } else {
+    incr ndr_kept [llength $nets]
+  }
+}
+puts "grt_pre: non-default rule kept on $ndr_kept clock nets, cleared on $ndr_cleared behind local clock gates"
+if {$ndr_kept == 0 || $ndr_cleared == 0} {
+  error "grt_pre: expected trunk nets with a non-default rule and local clock-gate nets without, got $ndr_kept and $ndr_cleared"
+}
+
 # The reset input's first stage is timed for hold only in shift, where the tester drives rst_core_n
 # from the mean clock arrival with a zero minimum delay. The func constraints drop that check, so the
 # shift budget stands in for the repair and the func constraints return after it (flow/grt_post.tcl).
