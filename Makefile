@@ -7,6 +7,10 @@ THREADS ?= 8
 ROUTE_THREADS ?= 14
 
 RESULTS := build/flow/results/asap7/jihlava_psr/base
+
+# A stage that fails leaves no result, so that the next make runs it again: a failed ECO had left the
+# detailed route's copy as 5_route.odb, which the next make took for the ECO's result.
+.DELETE_ON_ERROR:
 STAMPS := build/stamps
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 and DFFLQx4 have no scan twin.
