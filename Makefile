@@ -30,10 +30,11 @@ ECO_PORT_TARGET ?= 30
 # With 1, clock pins over the slew figure get a buffer, test-mode hold endpoints under the margin a
 # delay cell, and func hold that the swaps leave under it buffers, and the detailed router runs over
 # the whole block again. On the third pass's block that route took two hours for its first two
-# passes and stopped in its third with DRT-1231, twice; since the local clock gates' nets lost their
-# non-default rule (flow/grt_pre.tcl), the route stage's detailed route takes under half an hour,
-# and the ECO takes the wires of a pin's cell away after DRT-1231 and routes again.
-ECO_NEW_CELLS ?= 1
+# passes and stopped in its third with DRT-1231, twice. On the ninth pass's route (run eco10) it
+# stopped with DRT-1231 on a cell that the ECO had not touched; routed again without that cell's
+# wires, it ended with 35 violations (M1 and M2 spacing between the kept trunk rules' nets and the
+# rails) and hold at -4.6 ps, so it is off.
+ECO_NEW_CELLS ?= 0
 # Register clock pins over this slew at the typical corner, in ps, get a buffer of their own
 # (sign-off's limit is 60).
 ECO_CLOCK_SLEW ?= 57

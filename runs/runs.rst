@@ -384,3 +384,39 @@ Every figure comes from the run named in its row, and the last column names the 
      - -
      - -
      - Eighth pass: hold margin, detailed-route time and the BIST data lines
+   * - route9: port budgets and clock-gate nets on the default rule, global route (31475b6)
+     - global route
+     - +31.3
+     - 0
+     - +15.0 (311 hold buffers)
+     - 0
+     - -
+     - -
+     - Ninth pass: the detailed router's time, port budgets and the last commit routed
+   * - route9: detailed route, 14 threads
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations after 6 passes (28 min 19 s; seventh pass 4 h 40 min)
+     - -
+     - Ninth pass: the detailed router's time, port budgets and the last commit routed
+   * - route9: ECO swaps, sign-off (SIGNOFF FAIL: clocks, coverage)
+     - GDS
+     - +22.0 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing, DRC and LVS pass; clock-pin slew 78.8 ps at TT; port register 52.1 ps early at SS
+     - -
+     - Ninth pass: the detailed router's time, port budgets and the last commit routed
+   * - eco9: ECO with new cells on route9
+     - ECO, stopped in its detailed route
+     - -
+     - -
+     - -
+     - -
+     - DRT-1231 on an untouched cell in the first attempt; second attempt converging when stopped
+     - -
+     - Ninth pass: the detailed router's time, port budgets and the last commit routed
