@@ -38,11 +38,14 @@ ECO_NEW_CELLS ?= 0
 # Register clock pins over this slew at the typical corner, in ps, get a buffer of their own
 # (sign-off's limit is 60).
 ECO_CLOCK_SLEW ?= 57
+# Load pins over this slew at the slow corner, in ps, get their driver in a faster flavour (the
+# Liberty limit on most input pins is 320).
+ECO_SLEW_LIMIT ?= 300
 # A test-mode hold endpoint gets a delay cell only where func setup through it keeps this much more
 # than ECO_SETUP_MARGIN, in ps.
 ECO_HOLD_SETUP_GUARD ?= 60
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_TARGET) $(ECO_NEW_CELLS) $(ECO_CLOCK_SLEW) \
-	$(ECO_HOLD_SETUP_GUARD)
+	$(ECO_HOLD_SETUP_GUARD) $(ECO_SLEW_LIMIT)
 
 ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
@@ -79,7 +82,7 @@ $(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_st
 $(eval $(call stamp,place,flow/supplies.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
 $(eval $(call stamp,route,flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_reach.tcl,route threads $(ROUTE_THREADS)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/layer_rc.tcl,$(ECO_SETTINGS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/eco_slew.tcl flow/layer_rc.tcl,$(ECO_SETTINGS)))
 $(eval $(call stamp,final,flow/final.tcl))
 
 # STAGES
@@ -121,7 +124,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_detailed.odb $(STAMPS)/eco.sha256
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_PORT_TARGET=$(ECO_PORT_TARGET) ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
-		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD)
+		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) \
+		ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 	touch $@
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256

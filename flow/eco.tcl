@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED BLOCK
 # The tree and global-route repairs work on estimated wires. Here the routed block is extracted and
-# timed in func at both corners. Late port registers are pulled in by clock cell swaps, and setup and
-# hold paths under the ECO margins are repaired with the rest of the routing kept.
+# timed in func at both corners. Late port registers are pulled in by clock cell swaps, setup and
+# hold paths under the ECO margins are repaired, and load pins over the ECO's slew figure get a faster
+# driver, all with the rest of the routing kept.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(FLOW_DIR)/layer_rc.tcl
@@ -62,6 +63,7 @@ if {$setup < $setup_margin} {
 if {$hold < $hold_margin} {
   source $::env(FLOW_DIR)/eco_hold.tcl
 }
+source $::env(FLOW_DIR)/eco_slew.tcl
 # Edits that need new cells (flow/eco_edits.tcl) route the changed nets again, as hold buffers do.
 # Without new cells (none needed, or ECO_NEW_CELLS = 0), the block is written as the swaps leave it.
 source $::env(FLOW_DIR)/eco_edits.tcl
