@@ -38,7 +38,11 @@ PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 IDLE_LIMIT = 0.15
 MIN_ANNOTATED = 0.99
 MAX_UNEXTRACTED = 0.02                 # drivers without parasitics, per cell
-THREADS = 4
+# The -O0 model's build took 26 min with free cores and 57 min on two (runs of release 1.0 and the
+# eighth pass), and ran past an hour beside the sign-off run and a second build (run eco12), so the
+# build has a limit of its own and more jobs; each simulation and power run keeps --timeout.
+THREADS = 8
+BUILD_TIMEOUT = 3 * 3600
 # Full load is the sustained run, between the ends of its second and last messages.
 TESTS = ("idle", "sustained")
 MARKS = {"idle": "idle", "sustained": "steady"}
@@ -572,7 +576,8 @@ def main():
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT)
     parser.add_argument("--force-clock-on", action="store_true",
                         help="hold the root clock gate open in both runs (a bad input for the check)")
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each simulation and power run")
+    parser.add_argument("--build-timeout", type=int, default=BUILD_TIMEOUT, help="seconds for the model's build")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -614,7 +619,7 @@ def main():
         gate = root_gate(netlist)
         simulation_copy = out / "netlist_sim.v"
         simulation_netlist(netlist, simulation_copy)
-        binary = build(out, simulation_copy, gate, arguments.timeout)
+        binary = build(out, simulation_copy, gate, max(arguments.timeout, arguments.build_timeout))
         if arguments.force_clock_on:
             print(f"bad input: root clock gate {gate.name.lstrip(chr(92))} ({gate.cell}) forced open")
 
