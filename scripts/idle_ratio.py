@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import json
 import os
+import signal
 import re
 import subprocess
 import sys
@@ -53,15 +54,20 @@ class CheckError(Exception):
 
 
 def run(command, log, timeout, cwd=ROOT, env=None):
+    # The tool runs in a session of its own, so that a time-out ends its compilers too (run eco12's
+    # build left one running after the limit).
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(command, cwd=cwd, env=env, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
+            process = subprocess.Popen(command, cwd=cwd, env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
         except FileNotFoundError:
             raise CheckError(f"{command[0]} is not installed")
+        try:
+            return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             raise CheckError(f"{Path(command[0]).name} ran past {timeout} s, see {log}")
-    return result.returncode
 
 
 # NETLIST FOR SIMULATION
