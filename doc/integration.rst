@@ -3,7 +3,7 @@ Jihlava-PSR integration notes
 
 Jihlava-PSR is the Protocol Buffers patch serializer, one of the 16 engines of the RPC offload chip. It is a flat ASAP7 block of 232.632 x 155.790 um with 11 SRAM macros inside, clocked at 1.0 GHz on ``clk_core``, 400 MHz on ``hclk`` and 25 MHz on ``tck``. These notes are for placing, supplying, clocking and timing it at the top level.
 
-Every figure here comes from the views of the routed block of the seventh pass (run record "Seventh pass: one uninterrupted make signoff from a clean checkout", commit 9cb2b49), built by ``make views`` and read back by ``make check-views`` within ``make signoff``, unless the text names another source. The present block (run ``eco-hold``, run record "Eighth pass: hold margin, detailed-route time and the BIST data lines") is that route with 272 more cells swapped to RVT on hold paths and no change to the clock tree, and its views read back within the same figures (8.6 ps functional and 13.7 ps scan at SS). That block is signed off. Against the fifth pass, the root gate's enable flop has a clock buffer of its own, made before global routing, and the latest ``clk_core`` register in the models is 8.5 ps earlier at SS.
+Every figure here comes from the views of the routed block of the seventh pass (run record "Seventh pass: one uninterrupted make signoff from a clean checkout", commit 9cb2b49), built by ``make views`` and read back by ``make check-views`` within ``make signoff``, unless the text names another source. The present block (run ``clean12``, run record "Tenth pass: the last commit from an empty build folder", commit 2a7f867) is a new route of the frozen RTL with the BIST data lines, and is signed off. Its views were built and read back by the same two targets within its ``make signoff`` (models within 8.9 ps functional and 16.4 ps scan of the block at SS), but the tables below were not made again from them. Pins, their layers and positions are placed by the same script and do not change between routes; clock arrivals and model arcs do. On the present block the mean ``clk_core`` arrival at SS is 408.0 ps (our own clock-tree check), against the figures below, and the worst port register sits 42.8 ps from the mean at SS (sign-off clocks).
 
 Pins and sides
 --------------

@@ -293,13 +293,22 @@ The grid study (run record "Power grid and static IR drop") predicted 1.53% and 
 
 The BIST part of the peak run draws 3.4 mW less than traffic, but drops more: 2.38% on VDD at (195.0, 21.9) um and 2.87% on VSS at (54.9, 127.4) um, against 2.4% at peak (``make power-peak``, which fails on the VSS figure). The release block gave 2.40% and 2.77% at the same two places. In both parts the macros draw the same stated power, so the difference lies in the cells. On the release block we read the per-cell power that the sign-off IR check of each part gave its solver, and the netlist. The seventh pass's block has its worst points on the same two buffers. The worst points are the buffers on the macros' write data: ``place9098`` drives ``wd_in[47]`` of ``u_mem08`` and ``u_mem09``, and ``place8587`` drives ``wd_in[63]`` of ``u_mem00`` and ``u_mem02``. In a 30 x 30 um box around the VDD point the cells draw 1.253 mW in BIST against 0.282 mW in traffic. Beside the data buffers sit the buffers of one net, the BIST data value: a single AND2 (``_61926_``), fed by ``u_mem00.test_value`` (synthesis kept one such register for all wrappers), drives 29 buffers and 608 gates, each of whose outputs reaches a macro's ``wd_in`` within four cells. In BIST this tree draws 0.184 mW in its buffers and 0.383 mW in its 608 gates, in traffic almost nothing (0.047 mW). So the cause is local: BIST toggles the write data of every macro together, and the cells that carry it stand at the macros' data pins, between the bump groups. In that RTL the wrappers wrote the value of ``bist_value``, which is the read background on a read and the write value on a write, so in the elements r0 w1 and r1 w0 the write data changed on every cycle. The specification's peak is the part that draws more, which is traffic, and the sign-off IR check passes on it, but the grid does not hold the BIST part to the same bar.
 
-We have since changed the RTL at the cause. The sequencer drives a second common line, ``bist_data``, which holds the write value of the current element from its first operation to its last (0 in the final r0 element). Each wrapper registers it beside ``test_value`` and drives it onto every data input of its macro, and ``bist_value`` holds the element's read background for the comparators in the same way. The March C- sequence, the cycle of every read, write and compare, and the results are unchanged, and the RTL bench, coverage and mutants pass as before. In an RTL simulation of the BIST part of ``+test=peak`` (2,564 cycles with the BIST mux selected), with the write data changed alone, the 1,312 write-data inputs changed in 4 cycles, at the element boundaries, against 2,044 cycles before, which is 5,248 bit changes against 2,681,728. That count was made with a probe that is not part of the repository. This RTL has not been synthesized or routed, so there is no power or drop figure for it yet, and the BIST drop stays open until ``make power-peak`` passes on its routed block.
+We have since changed the RTL at the cause. The sequencer drives a second common line, ``bist_data``, which holds the write value of the current element from its first operation to its last (0 in the final r0 element). Each wrapper registers it beside ``test_value`` and drives it onto every data input of its macro, and ``bist_value`` holds the element's read background for the comparators in the same way. The March C- sequence, the cycle of every read, write and compare, and the results are unchanged, and the RTL bench, coverage and mutants pass as before. In an RTL simulation of the BIST part of ``+test=peak`` (2,564 cycles with the BIST mux selected), with the write data changed alone, the 1,312 write-data inputs changed in 4 cycles, at the element boundaries, against 2,044 cycles before, which is 5,248 bit changes against 2,681,728. That count was made with a probe that is not part of the repository. The present block is routed from this RTL (run ``clean12``, run record "Tenth pass: the last commit from an empty build folder"), and ``make power-peak`` passes on it:
+
+.. code-block:: text
+
+   part      window (ns)          total (mW)  cells  clock tree  macros  VDD drop  VSS drop
+   traffic    6217.5 to  9400.5       78.17  17.50        9.40   60.67     1.68%     1.94%
+   bist      10189.0 to 12724.0       71.11  10.43        7.72   60.67     1.50%     1.76%
+   PEAK POWER PASS
+
+The BIST part's drop fell from 2.38% and 2.87% (seventh pass's block) to 1.50% and 1.76%, and its total from 74.54 to 71.11 mW; the traffic part is now the larger drop as well as the larger power. Run ``eco12``, another route of the same commit, and the ninth pass's first route of this RTL (run ``route9``) gave the same totals within 0.02 mW and drops within 0.02 points.
 
 Not run
 -------
 
 - ``make power-peak`` and ``make ir-map`` make every figure of this note again on whatever block the build folder holds. The peak-by-accesses row was not run again on the release block.
-- Power and drop of a block built from the RTL with ``bist_data``. Every figure of this note is from the RTL before that change.
+- The other figures of this note (the tables and the picture above) are from the seventh pass's block, from the RTL before the ``bist_data`` change, and were not made again on the present block; its traffic part gives 78.17 mW and 1.68% and 1.94% of drop.
 - Power and drop at other corners. The power check runs at TT, and the drop is a share of the TT supply.
 - Dynamic drop, and current density on the straps and vias, which the kit gives no limits for.
 - The macros' own power, for which only the stated figures exist.

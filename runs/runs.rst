@@ -420,3 +420,66 @@ Every figure comes from the run named in its row, and the last column names the 
      - DRT-1231 on an untouched cell in the first attempt; second attempt converging when stopped
      - -
      - Ninth pass: the detailed router's time, port budgets and the last commit routed
+   * - eco10: ECO with new cells and the new clock steps on route9
+     - ECO, its detailed route, extraction
+     - +22.0 (ECO session)
+     - -
+     - -4.6 (extracted, mbist at FF)
+     - 35
+     - DRT-1231 again, routed once more; 35 violations after 23 min (trunk-rule nets against rails on M1 and M2, M4 shorts)
+     - -
+     - Ninth pass: the detailed router's time, port budgets and the last commit routed
+   * - eco11: ECO without new cells on route9 (commit 4fa778a)
+     - final stage, lost when the machine stopped
+     - +22.0 (ECO session)
+     - -
+     - +15.0 (ECO session)
+     - -
+     - result and build folder lost
+     - -
+     - Ninth pass: the detailed router's time, port budgets and the last commit routed
+   * - main10: commit 91bf8e3 from an empty build folder, global route
+     - global route
+     - +31.5
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - Tenth pass: the last commit from an empty build folder
+   * - main10: detailed route, 14 threads
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations after 8 passes (21 min 50 s)
+     - -
+     - Tenth pass: the last commit from an empty build folder
+   * - main10: ECO swaps, sign-off (SIGNOFF FAIL: electrical)
+     - GDS
+     - +28.4 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing, DRC and LVS pass; one scan input at 322.5 ps of slew at SS (limit 320)
+     - 9,828
+     - Tenth pass: the last commit from an empty build folder
+   * - eco12: ECO with the slew step on main10's detailed route, sign-off (SIGNOFF PASS)
+     - GDS
+     - +28.4 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing, DRC and LVS pass; worst data slew 292.4 ps at SS
+     - 9,828
+     - Tenth pass: the last commit from an empty build folder
+   * - clean12: commit 2a7f867 from an empty build folder, make signoff (SIGNOFF PASS)
+     - GDS
+     - +27.2 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing, DRC and LVS pass; detailed route 0 violations after 6 passes (25 min); worst data slew 293.1 ps at SS
+     - 9,828
+     - Tenth pass: the last commit from an empty build folder

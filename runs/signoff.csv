@@ -10,16 +10,16 @@ jihlava_psr,bench_steady_end_ns,9209.5
 jihlava_psr,bench_steady_start_ns,7139.5
 jihlava_psr,bench_traffic_end_ns,9400.5
 jihlava_psr,bench_traffic_start_ns,6217.5
-jihlava_psr,cell_area_um2,9736.13
+jihlava_psr,cell_area_um2,9828.49
 jihlava_psr,core_area_um2,35407.4
 jihlava_psr,die_area_um2,36241.7
 jihlava_psr,excepted_endpoints,621
 jihlava_psr,exceptions,18
-jihlava_psr,hold_slack_ns,0.001473
+jihlava_psr,hold_slack_ns,0.015001
 jihlava_psr,max_delays_ns,11
 jihlava_psr,period_ns,1
-jihlava_psr,power_mw,77.8978
-jihlava_psr,setup_slack_ns,0.029783
-jihlava_psr,synth_cells,51575
-jihlava_psr,timed_endpoints,77058
-jihlava_psr,wire_length_um,504553
+jihlava_psr,power_mw,78.1717
+jihlava_psr,setup_slack_ns,0.027236
+jihlava_psr,synth_cells,51900
+jihlava_psr,timed_endpoints,77227
+jihlava_psr,wire_length_um,508038
