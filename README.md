@@ -15,31 +15,31 @@ The RTL was frozen at commit 99a4a5e. It has changed twice since. The first chan
 
 ## Targets and results
 
-| Target | Limit | Measured | Check in `make signoff` |
-|---|---|---|---|
-| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | sign-off bench and goals |
-| Bench runs on RTL | all pass | 17 of 17 items | sign-off bench |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | sign-off mutants |
-| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | sign-off coverage |
-| Bench runs on the synthesized and final netlists, MBIST on every macro through TAP and AHB-Lite, and a fault flagged in each | all pass | 24 of 24; BIST on the final netlist is `final/test=mbist` (all 11 pass, read through TAP and AHB-Lite) and `final/test=mbist_fail` (each macro in turn gets a stuck read bit and is flagged alone) | sign-off gatesim |
-| Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` |
-| Scan shift through all 32 chains of the final netlist | every bit | every bit of all 32 chains, 0 mismatches | `make scan-shift` |
-| Utilization at the outline | 53% | 53.0% placed (cells, taps and macros over the core); 58.0% routed (sign-off figure) | `make check-floorplan`, sign-off size |
-| Die area (goal at RTL freeze) | 36,230 to 36,250 um2 | 36,242 um2 (232.632 x 155.790 um) | sign-off goals |
-| Cells, buffers and ties aside | at most 96,000, twice the planned 48,000 | 47,877 in the final block (the figure `synth_cells` reads 51,900 after synthesis) | sign-off size |
-| SLVT share of cells | at most 35% | 5.8% of cells, 3.9% of cell area | `make cell-mix` |
-| Setup in func and mbist at SS | no violation | +27.2 ps (shift +2,472 ps) | sign-off slack, runs/worst-paths.rst |
-| Hold in func, shift and mbist at SS, TT and FF, with a 15 ps margin asked for | no violation | +15.0 ps at FF in every mode (`u_ingest.queue_data[49]` to the scan input of `u_ingest.queue_data[128]`); +23.8 ps at TT, +35.2 ps at SS | sign-off slack, runs/worst-paths.rst |
-| Port registers within 50 ps of the mean clock arrival | every corner | 42.8 ps at SS, 31.6 ps at TT (sign-off); +40.1 ps at SS by our own check | sign-off clocks, `make clock-tree` |
-| Clock-pin slew at TT | at most 60 ps | 48.2 ps (sign-off and our own check), 0 of 11,383 pins over | sign-off clocks, `make clock-tree` |
-| Clock tree at SS (our own check) | no limit of its own | mean insertion 408.0 ps, skew 79.0 ps (39.0 ps from 5% to 95%) | `make clock-tree` |
-| Data slew, capacitance and fanout | Liberty's limits | worst slew 293.1 ps at SS (limit 320), capacitance 16.5 fF (limit 23.0), fanout 32 (limit 32) | sign-off electrical |
-| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 1.68% VDD, 1.94% VSS at peak (sign-off, traffic part); BIST part 1.50% VDD, 1.76% VSS (our own peak check) | sign-off ir, `make power-peak` |
-| Power at peak (estimate, SRAMs at their stated figures) | the larger of traffic and BIST | traffic 78.17 mW (sign-off power); BIST 71.11 mW | sign-off power, `make power-peak` |
-| Idle to full-load cell power, TT, from the bench's idle and sustained runs | at most 15% | 1.6% (idle 0.314 mW, sustained 19.189 mW) | `make idle-ratio` |
-| Copy latency from buffer read to output | 8 cycles | within 8; the check fails on a merger 9 or 10 cycles late and on an age counter too narrow for COPY_LATENCY | `make copy-limit` |
-| DRC and LVS | no error beyond a stock block's | pass (DRC: 258 rules on 77 of 384 windows, LVS by connectivity) | sign-off drc, lvs |
-| Hand-off views read back | every view loads, models within 10 ps (functional) and 30 ps (scan) of the block | pass (8.9 ps and 16.4 ps at SS) | `make check-views` |
+| Target | Limit | Measured | Check in `make signoff` | Run | Commit |
+|---|---|---|---|---|---|
+| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | sign-off bench and goals | `clean12` | 2a7f867 |
+| Bench runs on RTL | all pass | 17 of 17 items | sign-off bench | `clean12` | 2a7f867 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | sign-off mutants | `clean12` | 2a7f867 |
+| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | sign-off coverage | `clean12` | 2a7f867 |
+| Bench runs on the synthesized and final netlists, MBIST on every macro through TAP and AHB-Lite, and a fault flagged in each | all pass | 24 of 24; BIST on the final netlist is `final/test=mbist` (all 11 pass, read through TAP and AHB-Lite) and `final/test=mbist_fail` (each macro in turn gets a stuck read bit and is flagged alone) | sign-off gatesim | `clean12` | 2a7f867 |
+| Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | `clean12` | 2a7f867 |
+| Scan shift through all 32 chains of the final netlist | every bit | every bit of all 32 chains, 0 mismatches | `make scan-shift` | `clean12` | 2a7f867 |
+| Utilization at the outline | 53% | 53.0% placed (cells, taps and macros over the core); 58.0% routed (sign-off figure) | `make check-floorplan`, sign-off size | `clean12` | 2a7f867 |
+| Die area (goal at RTL freeze) | 36,230 to 36,250 um2 | 36,242 um2 (232.632 x 155.790 um) | sign-off goals | `clean12` | 2a7f867 |
+| Cells, buffers and ties aside | at most 96,000, twice the planned 48,000 | 47,877 in the final block (the figure `synth_cells` reads 51,900 after synthesis) | sign-off size | `clean12` | 2a7f867 |
+| SLVT share of cells | at most 35% | 5.8% of cells, 3.9% of cell area | `make cell-mix` | `clean12` | 2a7f867 |
+| Setup in func and mbist at SS | no violation | +27.2 ps (shift +2,472 ps) | sign-off slack, runs/worst-paths.rst | `clean12` | 2a7f867 |
+| Hold in func, shift and mbist at SS, TT and FF, with a 15 ps margin asked for | no violation | +15.0 ps at FF in every mode (`u_ingest.queue_data[49]` to the scan input of `u_ingest.queue_data[128]`); +23.8 ps at TT, +35.2 ps at SS | sign-off slack, runs/worst-paths.rst | `clean12` | 2a7f867 |
+| Port registers within 50 ps of the mean clock arrival | every corner | 42.8 ps at SS, 31.6 ps at TT (sign-off); +40.1 ps at SS by our own check | sign-off clocks, `make clock-tree` | `clean12` | 2a7f867 |
+| Clock-pin slew at TT | at most 60 ps | 48.2 ps (sign-off and our own check), 0 of 11,383 pins over | sign-off clocks, `make clock-tree` | `clean12` | 2a7f867 |
+| Clock tree at SS (our own check) | no limit of its own | mean insertion 408.0 ps, skew 79.0 ps (39.0 ps from 5% to 95%) | `make clock-tree` | `clean12` | 2a7f867 |
+| Data slew, capacitance and fanout | Liberty's limits | worst slew 293.1 ps at SS (limit 320), capacitance 16.5 fF (limit 23.0), fanout 32 (limit 32) | sign-off electrical | `clean12` | 2a7f867 |
+| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 1.68% VDD, 1.94% VSS at peak (sign-off, traffic part); BIST part 1.50% VDD, 1.76% VSS (our own peak check) | sign-off ir, `make power-peak` | `clean12` | 2a7f867 |
+| Power at peak (estimate, SRAMs at their stated figures) | the larger of traffic and BIST | traffic 78.17 mW (sign-off power); BIST 71.11 mW | sign-off power, `make power-peak` | `clean12` | 2a7f867 |
+| Idle to full-load cell power, TT, from the bench's idle and sustained runs | at most 15% | 1.6% (idle 0.314 mW, sustained 19.189 mW) | `make idle-ratio` | `clean12` | 2a7f867, check script of fac7826 |
+| Copy latency from buffer read to output | 8 cycles | within 8; the check fails on a merger 9 or 10 cycles late and on an age counter too narrow for COPY_LATENCY | `make copy-limit` | `clean12` | 2a7f867 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC: 258 rules on 77 of 384 windows, LVS by connectivity) | sign-off drc, lvs | `clean12` | 2a7f867 |
+| Hand-off views read back | every view loads, models within 10 ps (functional) and 30 ps (scan) of the block | pass (8.9 ps and 16.4 ps at SS) | `make check-views` | `clean12` | 2a7f867 |
 
 Every figure comes from run `clean12`, commit 2a7f867 built from an empty build folder and checked by `make signoff THREADS=8` (run record "Tenth pass: the last commit from an empty build folder"). Its sign-off run gave SIGNOFF PASS and wrote `runs/signoff.csv`, and every one of our own checks in it ran on that block. The worst paths of each mode are in `runs/worst-paths.rst`, and the routed picture above is of that block. Run `eco12`, the same commit over a copy of run `main10`'s detailed route, also gave SIGNOFF PASS, with setup 1.2 ps and hold at SS 3.9 ps better and the same hold at FF.
 
