@@ -54,7 +54,7 @@ ORFS_LATE := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE_LATE)"
 
 .PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function \
 	fourstate copy-limit scan-shift cell-mix clock-tree idle-ratio power-peak ir-map grid-tracks views \
-	check-views ci signoff signoff-checks clean picture FORCE
+	check-views ci signoff signoff-checks clean picture notes package check-package package-fault release FORCE
 all: final
 
 synth: $(RESULTS)/1_synth.odb
@@ -176,7 +176,7 @@ cell-mix: $(RESULTS)/6_final.odb
 	openroad -python -exit -no_splash scripts/cell_mix.py --odb $(RESULTS)/6_final.odb
 
 idle-ratio: $(RESULTS)/6_final.odb
-	python3 scripts/idle_ratio.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef
+	python3 scripts/idle_ratio.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef --peak
 
 # POWER AND GRID
 # The peak run holds back-to-back traffic and BIST, each between its own marks. Each part is measured
@@ -192,10 +192,13 @@ power-peak: $(RESULTS)/6_final.odb
 
 # The drop map is committed, so it is drawn only on request, from the parts that power-peak measured.
 ir-map:
-	python3 scripts/ir_map.py build/signoff/power-traffic build/signoff/power-bist --picture runs/ir-drop.png
+	@test -n "$(RUN)" || { echo "error: give RUN, the run that built the block"; exit 1; }
+	python3 scripts/ir_map.py build/signoff/power-traffic build/signoff/power-bist --picture runs/ir-drop.png \
+		--run $(RUN) --commit $(BUILT)
 
 grid-tracks: $(RESULTS)/2_floorplan.odb
-	openroad -python -exit -no_splash scripts/grid_tracks.py --odb $(RESULTS)/2_floorplan.odb
+	openroad -python -exit -no_splash scripts/grid_tracks.py --odb $(RESULTS)/2_floorplan.odb \
+		--json build/grid_tracks.json
 
 # HAND-OFF VIEWS
 # The abstract is written last, so it stands for the whole set.
@@ -231,11 +234,36 @@ signoff-checks: final
 	$(MAKE) cell-mix || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) grid-tracks || status=1; \
 	$(MAKE) power-peak || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) copy-limit || status=1; \
 	exit $$status
+
+# RELEASE
+# RUN names the run that built the block and BUILT the commit that it was built from; the generated
+# tables and the package manifest carry both.
+RUN ?=
+BUILT ?= $(shell git rev-parse --short=7 HEAD)
+
+release: final
+	signoff run signoff/jihlava_psr.toml --release --out build/signoff/release
+
+notes: $(VIEWS)/jihlava_psr.lef
+	@test -n "$(RUN)" || { echo "error: give RUN, the run that built the block"; exit 1; }
+	$(MAKE) grid-tracks ir-map
+	python3 scripts/integration_notes.py --views $(VIEWS) --run $(RUN) --commit $(BUILT) --out doc/generated
+	python3 scripts/power_notes.py --run $(RUN) --commit $(BUILT) --out doc/generated
+
+package: $(VIEWS)/jihlava_psr.lef
+	python3 scripts/package.py --views $(VIEWS) --out build/package --run "$(RUN)" --built "$(BUILT)"
+
+check-package:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_package.py --package build/package --work build/package-check
+
+package-fault:
+	FLOW_HOME=$(FLOW_HOME) scripts/package_fault.sh
 
 clean:
 	rm -rf build/flow build/stamps

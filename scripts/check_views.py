@@ -203,14 +203,7 @@ def compare(corner, block, model, skipped, failures, report):
     report.append(f"model {corner}: {compared} port checks, largest differences {largest}")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--views", type=Path, default=OUT)
-    parser.add_argument("--jobs", type=int, default=2)
-    arguments = parser.parse_args()
-    views = arguments.views.resolve()
-    work = views / "check"
-    work.mkdir(exist_ok=True)
+def check(views, work, workers):
     failures, report = [], []
 
     expected = [f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}.lef"]
@@ -248,7 +241,7 @@ def main():
             jobs.append((None, {"CHECK_LIBERTY": " ".join(libraries[corner]), "CHECK_NETLIST": str(netlist),
                                 "CHECK_SDC": str(views / f"{DESIGN}_{mode}_{corner}.sdc")},
                          work / f"{mode}_{corner}.log"))
-    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+    with ThreadPoolExecutor(max_workers=workers) as pool:
         futures = [pool.submit(tool, command, environment, log) if command else pool.submit(sta, environment, log)
                    for command, environment, log in jobs]
         for future in futures:
@@ -304,23 +297,40 @@ def main():
     for corner in CORNERS:
         judge(f"the {corner} model", model_against_block, corner)
 
-    for line in report:
-        print(line)
+    lines = list(report)
     groups = {}
     for line in failures:
         groups.setdefault(line.split(":")[0], []).append(line)
-    for lines in groups.values():
-        for line in lines[:5]:
-            print(f"FAIL {line}")
-        if len(lines) > 5:
-            print(f"FAIL and {len(lines) - 5} more like these")
-    print(f"VIEWS CHECK {'FAIL' if failures else 'PASS'}")
-    return 1 if failures else 0
+    for group in groups.values():
+        lines += [f"FAIL {line}" for line in group[:5]]
+        if len(group) > 5:
+            lines.append(f"FAIL and {len(group) - 5} more like these")
+    lines.append(f"VIEWS CHECK {'FAIL' if failures else 'PASS'}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", type=Path, default=OUT)
+    parser.add_argument("--work", type=Path, help="folder for the check's own files, VIEWS/check unless given")
+    parser.add_argument("--jobs", type=int, default=2)
+    arguments = parser.parse_args()
+    views = arguments.views.resolve()
+    work = (arguments.work or views / "check").resolve()
+    work.mkdir(parents=True, exist_ok=True)
+
+    # The integration notes read the verdict from this file, so an old one goes before the check starts.
+    report = work / "report.txt"
+    report.unlink(missing_ok=True)
+    try:
+        lines = check(views, work, arguments.jobs)
+    except ViewError as error:
+        lines = [f"VIEWS CHECK FAIL: {error}"]
+    for line in lines:
+        print(line)
+    report.write_text("\n".join(lines) + "\n")
+    return 0 if lines[-1] == "VIEWS CHECK PASS" else 1
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except ViewError as error:
-        print(f"VIEWS CHECK FAIL: {error}")
-        sys.exit(1)
+    sys.exit(main())

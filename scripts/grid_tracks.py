@@ -1,12 +1,15 @@
 import argparse
 import bisect
+import json
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
+from pathlib import Path
 
 import odb
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SUPPLIES = ("POWER", "GROUND")
+REGULAR = 0.8                          # share of a net's spacings at one value for a group to have a pitch
 
 
 # STRAPS
@@ -47,6 +50,18 @@ def merged_length(intervals):
     return total
 
 
+# A group's pitch is the spacing between neighbouring lines of one net, where most of them share it.
+def net_pitch(lines):
+    spacings = Counter()
+    for net in {net for net, _ in lines}:
+        centres = sorted(centre for name, centre in lines if name == net)
+        spacings.update(high - low for low, high in zip(centres, centres[1:]))
+    if not spacings:
+        return None
+    pitch, count = spacings.most_common(1)[0]
+    return pitch if count >= REGULAR * sum(spacings.values()) else None
+
+
 def strap_summary(boxes):
     groups = defaultdict(set)
     for net, x0, y0, x1, y1 in boxes:
@@ -54,13 +69,16 @@ def strap_summary(boxes):
         width = (x1 - x0) if upright else (y1 - y0)
         centre = (x0 + x1) // 2 if upright else (y0 + y1) // 2
         groups[(width, "vertical" if upright else "horizontal")].add((net, centre))
-    return [(width, direction, len(lines)) for (width, direction), lines in sorted(groups.items())]
+    return [(width, direction, len(lines), net_pitch(lines)) for (width, direction), lines in sorted(groups.items())]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Supply straps on each layer and their share of its tracks.")
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--json", type=Path, help="per-layer figures for the power note")
     arguments = parser.parse_args()
+    if arguments.json:
+        arguments.json.unlink(missing_ok=True)
 
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.odb)
@@ -71,6 +89,7 @@ def main():
 
     print("layer  tracks      supply lines: width (um), direction and count                   tracks lost")
     failed = False
+    layers = []
     for name in LAYERS:
         layer = tech.findLayer(name)
         if layer is None:
@@ -97,10 +116,24 @@ def main():
                 blocked[tracks[index]].append(along)
         length = (core.yMax() - core.yMin()) if vertical else (core.xMax() - core.xMin())
         share = sum(merged_length(intervals) for intervals in blocked.values()) / (length * len(tracks))
+        summary = strap_summary(boxes)
         straps = "none" if not boxes else "; ".join(
-            f"{width / unit:g} {direction} x {count}" for width, direction, count in strap_summary(boxes))
+            f"{width / unit:g} {direction} x {count}" for width, direction, count, _ in summary)
         print(f"{name:5}  {'vertical' if vertical else 'horizontal':10}  {straps:62}  {share:10.1%}")
-    return 1 if failed else 0
+        layers.append({"layer": name, "direction": "vertical" if vertical else "horizontal", "tracks": len(tracks),
+                       "share": share,
+                       "lines": [{"width_um": width / unit, "direction": direction, "count": count,
+                                  "pitch_um": None if pitch is None else pitch / unit}
+                                 for width, direction, count, pitch in summary]})
+
+    # FIGURES FOR THE POWER NOTE
+    if failed:
+        return 1
+    if arguments.json:
+        arguments.json.parent.mkdir(parents=True, exist_ok=True)
+        arguments.json.write_text(json.dumps({"odb": arguments.odb, "layers": layers}, indent=1) + "\n")
+        print(f"figures: {arguments.json}")
+    return 0
 
 
 if __name__ == "__main__":

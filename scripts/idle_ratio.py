@@ -44,9 +44,13 @@ MAX_UNEXTRACTED = 0.02                 # drivers without parasitics, per cell
 # build has a limit of its own and more jobs; each simulation and power run keeps --timeout.
 THREADS = 8
 BUILD_TIMEOUT = 3 * 3600
-# Full load is the sustained run, between the ends of its second and last messages.
+# Full load is the sustained run, between the ends of its second and last messages. The peak run is
+# measured on request over its traffic part, the window of the sign-off power check, and stays out of
+# the ratio.
 TESTS = ("idle", "sustained")
-MARKS = {"idle": "idle", "sustained": "steady"}
+PEAK_TEST = "peak"
+MARKS = {"idle": "idle", "sustained": "steady", "peak": "traffic"}
+FIGURES = "figures.json"
 
 
 class CheckError(Exception):
@@ -573,6 +577,15 @@ def read_power(window, process, folder, log, macro_count, cells, spef_used, time
             "constant": constant, "clock": clock, "unextracted": int(unextracted.group(1)) if unextracted else None}
 
 
+# FIGURES
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the idle window against the sustained window.")
@@ -584,14 +597,21 @@ def main():
                         help="hold the root clock gate open in both runs (a bad input for the check)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each simulation and power run")
     parser.add_argument("--build-timeout", type=int, default=BUILD_TIMEOUT, help="seconds for the model's build")
+    parser.add_argument("--peak", action="store_true",
+                        help="also measure the traffic part of the peak test, for the power note")
     arguments = parser.parse_args()
 
     started = time.time()
     out = arguments.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
+    (out / FIGURES).unlink(missing_ok=True)
+    tests = TESTS + ((PEAK_TEST,) if arguments.peak else ())
     failures = []
+    peak_failures = []
     figures = {}
     jobs = {}
+    record = {"netlist": str(arguments.netlist), "netlist_sha256": None, "database_sha256": None,
+              "parasitics": None, "force_clock_on": arguments.force_clock_on, "tests": {}}
     try:
         netlist_path = arguments.netlist.resolve()
         if not netlist_path.exists():
@@ -605,6 +625,10 @@ def main():
         if not spef and not arguments.no_parasitics:
             raise CheckError(f"no SPEF ({beside} is missing): give --spef, or --no-parasitics")
         spef = spef.resolve() if spef else None
+        record["netlist_sha256"] = file_digest(netlist_path)
+        database = netlist_path.with_suffix(".odb")
+        record["database_sha256"] = file_digest(database) if database.exists() else None
+        record["parasitics"] = str(spef) if spef else None
         for path in [PRIMITIVES, WRAPPER, POWER_SCRIPT, STOCK_CELLS / SEQUENTIAL_MODEL] + MACRO_MODELS:
             if not path.exists():
                 raise CheckError(f"missing {path}")
@@ -630,24 +654,39 @@ def main():
             print(f"bad input: root clock gate {gate.name.lstrip(chr(92))} ({gate.cell}) forced open")
 
         # WINDOWS AND POWER
-        # Each window's power run starts as soon as its activity file is written.
+        # Each window's power run starts as soon as its activity file is written. A failure of the peak
+        # run is kept apart, so that the ratio is still judged.
         stated = stated_macro_power()
-        macros = {}
-        for test in TESTS:
-            dump, start, end = simulate(binary, out, test, arguments.force_clock_on, arguments.timeout)
-            window_file = out / f"{test}_window.vcd"
-            pins, changes = write_window(netlist, dump, start, end, window_file, ["bench", "dut"])
-            print(f"activity: {test} {pins} pins, {changes} changes in the window")
-            jobs[test] = start_power(test, netlist_path, spef, libraries, window_file, out)
-            macros[test] = macro_access(window_file, netlist, stated)
-            rates = macros[test][1]
-            print(f"macros: {test} chip enables high {min(rates.values()):.1%} to {max(rates.values()):.1%} "
-                  f"of the window, {macros[test][0]:.3f} mW at the stated power (estimate)")
+        for test in tests:
+            try:
+                dump, start, end = simulate(binary, out, test, arguments.force_clock_on, arguments.timeout)
+                record["tests"][test] = {"window_ns": [start, end]}
+                window_file = out / f"{test}_window.vcd"
+                pins, changes = write_window(netlist, dump, start, end, window_file, ["bench", "dut"])
+                print(f"activity: {test} {pins} pins, {changes} changes in the window")
+                jobs[test] = start_power(test, netlist_path, spef, libraries, window_file, out)
+                power, rates = macro_access(window_file, netlist, stated)
+                record["tests"][test].update(macro_stated_mw=power, chip_enable=rates)
+                print(f"macros: {test} chip enables high {min(rates.values()):.1%} to {max(rates.values()):.1%} "
+                      f"of the window, {power:.3f} mW at the stated power (estimate)")
+            except CheckError as error:
+                if test != PEAK_TEST:
+                    raise
+                peak_failures.append(f"peak run: {error}")
         for test, (process, folder, log) in jobs.items():
-            figures[test] = read_power(test, process, folder, log, macro_count, cells, spef is not None,
-                                       arguments.timeout)
+            try:
+                figures[test] = read_power(test, process, folder, log, macro_count, cells, spef is not None,
+                                           arguments.timeout)
+            except CheckError as error:
+                if test != PEAK_TEST:
+                    raise
+                peak_failures.append(f"peak run: {error}")
+                continue
             result = figures[test]
             groups = result["groups"]
+            record["tests"][test].update(sequential_mw=groups["Sequential"], combinational_mw=groups["Combinational"],
+                                         clock_mw=groups["Clock"], leakage_mw=result["leakage_mw"],
+                                         cells_mw=result["cells_mw"], pins=result["pins"], dumped=result["dumped"])
             print(f"power: {test} sequential {groups['Sequential']:.3f} mW, combinational "
                   f"{groups['Combinational']:.3f} mW, clock network {groups['Clock']:.3f} mW, "
                   f"leakage {result['leakage_mw']:.3f} mW")
@@ -673,14 +712,20 @@ def main():
               f"ratio {ratio:.1%} (limit {IDLE_LIMIT:.0%})")
         if ratio > IDLE_LIMIT:
             failures.append(f"idle cell power is {ratio:.1%} of full load, above {IDLE_LIMIT:.0%}")
-    for failure in failures:
+    if PEAK_TEST in figures and not peak_failures:
+        peak = record["tests"][PEAK_TEST]
+        print(f"peak: traffic part {peak['cells_mw']:.3f} mW in cells, {peak['macro_stated_mw']:.3f} mW in macros "
+              f"at the stated power by access (estimate)")
+    record.update(idle_ratio=ratio, limit=IDLE_LIMIT, failures=failures + peak_failures)
+    (out / FIGURES).write_text(json.dumps(record, indent=1) + "\n")
+    for failure in failures + peak_failures:
         print(f"error: {failure}")
+    print(f"figures: {out / FIGURES}")
     print(f"time: {time.time() - started:.0f} s")
-    if failures:
-        print("IDLE RATIO FAIL")
-        return 1
-    print("IDLE RATIO PASS")
-    return 0
+    print("IDLE RATIO FAIL" if failures else "IDLE RATIO PASS")
+    if peak_failures:
+        print("PEAK RUN FAIL")
+    return 1 if failures or peak_failures else 0
 
 
 if __name__ == "__main__":

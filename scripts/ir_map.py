@@ -114,14 +114,37 @@ def colour(fraction):
     return RAMP[-1][1]
 
 
-def write_png(path, width, height, pixels):
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
 
+
+def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(value for pixel in pixels[row * width:(row + 1) * width] for value in pixel)
                    for row in range(height))
     path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
                      + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+# SOURCE OF THE PICTURE
+# convert strips text chunks, so the run, commit and database go in afterwards, ahead of IEND, where the
+# power note's generator reads them back.
+SOURCE_KEY = b"Source"
+
+
+def picture_source(path):
+    data = path.read_bytes()
+    position = 8
+    while position + 8 <= len(data):
+        length, kind = struct.unpack(">I4s", data[position:position + 8])
+        body = data[position + 8:position + 8 + length]
+        if kind == b"tEXt" and body.startswith(SOURCE_KEY + b"\x00"):
+            return body[len(SOURCE_KEY) + 1:].decode()
+        position += 12 + length
+    return None
+
+
+def source_text(run, commit, database):
+    return f"run {run}, commit {commit}, database {database}"
 
 
 def panel(points, drop, die, top, bumps, net):
@@ -163,13 +186,13 @@ def panel(points, drop, die, top, bumps, net):
     return width, height, pixels
 
 
-def picture(out, panels, top, limit, caption):
+def picture(out, panels, top, limit, caption, source):
     gap = 20
     side = 24
     bar = 20
     width = sum(item[0] for item in panels) + gap * (len(panels) - 1) + 2 * side
     height = max(item[1] for item in panels) + 24
-    total = height + gap + bar + 48
+    total = height + gap + bar + 32 + 16 * len(caption)
     pixels = [(255, 255, 255)] * (width * total)
     left = side
     for panel_width, panel_height, content in panels:
@@ -197,8 +220,11 @@ def picture(out, panels, top, limit, caption):
     for tick in range(int(top / 0.5) + 1):
         labels += ["-annotate", f"+{side + round(tick * 0.5 / top * (span - 1)) - 14}+{height + gap + bar + 2}",
                    f"{tick * 0.5:.1f}%"]
-    labels += ["-annotate", f"+{limit_column + 6}+{height + gap - 18}", f"limit at peak {limit:.1f}%"]
-    labels += ["-annotate", f"+{side}+{total - 20}", caption]
+    # The limit's label goes left of its mark when the mark stands near the right end of the scale.
+    limit_label = limit_column + 6 if limit_column + 140 < width else limit_column - 130
+    labels += ["-annotate", f"+{limit_label}+{height + gap - 18}", f"limit at peak {limit:.1f}%"]
+    for index, line in enumerate(caption):
+        labels += ["-annotate", f"+{side}+{total - 20 - 16 * (len(caption) - 1 - index)}", line]
     command = ["convert", str(raw), "-gravity", "NorthWest", "-font", FONT, "-pointsize", "13", "-fill", "black",
                *labels, "-colors", "96", "-strip", "-define", "png:exclude-chunks=date,time", f"PNG8:{out}"]
     try:
@@ -207,6 +233,45 @@ def picture(out, panels, top, limit, caption):
         raise MapError(f"convert did not label the picture ({error})")
     finally:
         raw.unlink(missing_ok=True)
+    data = out.read_bytes()
+    end = data.rindex(b"IEND") - 4
+    out.write_bytes(data[:end] + chunk(b"tEXt", SOURCE_KEY + b"\x00" + source.encode()) + data[end:])
+
+
+# DROP AND CURRENT OF THE PEAK PART
+# The map is drawn for the part that the peak marks stand on.
+def drop_map(runs):
+    if len(runs) > 1:
+        peak = peak_run(runs)[1]
+    else:
+        peak = measured(runs[0])
+    if peak["window"] != peak["peak"]:
+        raise MapError(f"{peak['run']} holds the {peak['name']} part, not the one under the peak marks")
+    run = peak["run"]
+    figures, total = read_run(run)
+    config = tomllib.loads(CONFIG.read_text())
+    limit = tomllib.loads(LIMITS.read_text())["limits"]["ir_drop_pct"]
+    sources = {net: [(x, y) for layer, x, y in points] for net, points in config["power"]["sources"].items()}
+    ir = run / "ir"
+    volts = supply_volts(ir / "VDD.log")
+    peak_amps = figures["power_mw"] / 1e3 / volts
+
+    nets = {}
+    for net in ("VDD", "VSS"):
+        nets[net] = bump_currents(ir / f"{net}.current.csv", sources[net])
+        fed = sum(nets[net].values())
+        if abs(fed - peak_amps) > 0.02 * peak_amps:
+            raise MapError(f"{net} feed points carry {fed * 1e3:.1f} mA, the power gives {peak_amps * 1e3:.1f} mA")
+
+    drops = {"VDD": lambda v: (volts - v) / volts * 100, "VSS": lambda v: v / volts * 100}
+    points = {}
+    worst = {}
+    for net, drop in drops.items():
+        points[net] = read_points(ir / f"{net}.voltage.csv")
+        worst[net] = max(points[net], key=lambda point: drop(point[3]))
+    return {"peak": peak, "figures": figures, "total": total, "limit": limit, "volts": volts, "amps": peak_amps,
+            "nets": nets, "drops": drops, "points": points, "worst": worst,
+            "die": (figures["die_width_um"], figures["die_height_um"]) if "die_width_um" in figures else None}
 
 
 # MAIN
@@ -215,63 +280,51 @@ def main():
     parser.add_argument("runs", type=Path, nargs="+",
                         help="sign-off output folders with the power and ir checks, one for each part of the peak run")
     parser.add_argument("--picture", type=Path, help="PNG of the drop on both rails")
+    parser.add_argument("--run", help="name of the build run, for the picture's caption")
+    parser.add_argument("--commit", help="commit that built the block, for the picture's caption")
     arguments = parser.parse_args()
 
     try:
-        # The map is drawn for the part that the peak marks stand on.
-        if len(arguments.runs) > 1:
-            peak = peak_run(arguments.runs)[1]
-        else:
-            peak = measured(arguments.runs[0])
-        if peak["window"] != peak["peak"]:
-            raise MapError(f"{peak['run']} holds the {peak['name']} part, not the one under the peak marks")
-        run = peak["run"]
-        figures, total = read_run(run)
-        config = tomllib.loads(CONFIG.read_text())
-        limit = tomllib.loads(LIMITS.read_text())["limits"]["ir_drop_pct"]
-        sources = {net: [(x, y) for layer, x, y in points] for net, points in config["power"]["sources"].items()}
-        die = (figures["die_width_um"], figures["die_height_um"]) if "die_width_um" in figures else None
-        ir = run / "ir"
-        volts = supply_volts(ir / "VDD.log")
-        nets = {}
-        for net in ("VDD", "VSS"):
-            nets[net] = bump_currents(ir / f"{net}.current.csv", sources[net])
-        bumps = {bump: net for net, found in nets.items() for bump in found}
-
-        peak_amps = figures["power_mw"] / 1e3 / volts
-        print(f"run: {run}, {peak['name']} part, {total}")
+        if arguments.picture and not (arguments.run and arguments.commit):
+            raise MapError("the picture names its run: give --run and --commit")
+        result = drop_map(arguments.runs)
+        peak = result["peak"]
+        figures = result["figures"]
+        volts = result["volts"]
+        peak_amps = result["amps"]
+        limit = result["limit"]
+        print(f"run: {peak['run']}, {peak['name']} part, {result['total']}")
         print(f"supply {volts:.3f} V, peak {figures['power_mw']:.2f} mW, {peak_amps * 1e3:.1f} mA a rail, "
               f"{peak_amps * MARGIN * 1e3:.1f} mA at {MARGIN} times peak")
         print("bump  centre (um)   net  peak (mA)  1.25 x peak (mA)")
-        for net, found in nets.items():
-            fed = sum(found.values())
-            if abs(fed - peak_amps) > 0.02 * peak_amps:
-                raise MapError(f"{net} feed points carry {fed * 1e3:.1f} mA, the power gives {peak_amps * 1e3:.1f} mA")
+        for net, found in result["nets"].items():
             for (i, j), amps in sorted(found.items(), key=lambda item: (item[0][1], item[0][0])):
                 print(f"{i},{j}   ({BUMP_FIRST + BUMP_PITCH * i:5.0f}, {BUMP_FIRST + BUMP_PITCH * j:4.0f})  {net}  "
                       f"{amps * 1e3:9.2f}  {amps * MARGIN * 1e3:16.2f}")
-            print(f"{net}: {len(found)} bumps, {fed * 1e3:.1f} mA, largest {max(found.values()) * 1e3:.2f} mA "
-                  f"({max(found.values()) * MARGIN * 1e3:.2f} mA at {MARGIN} times peak)")
+            print(f"{net}: {len(found)} bumps, {sum(found.values()) * 1e3:.1f} mA, largest "
+                  f"{max(found.values()) * 1e3:.2f} mA ({max(found.values()) * MARGIN * 1e3:.2f} mA at {MARGIN} "
+                  f"times peak)")
 
-        drops = {}
-        points = {}
-        for net, drop in (("VDD", lambda v: (volts - v) / volts * 100), ("VSS", lambda v: v / volts * 100)):
-            points[net] = read_points(ir / f"{net}.voltage.csv")
-            drops[net] = drop
-            worst = max(points[net], key=lambda point: drop(point[3]))
-            print(f"{net}: worst {drop(worst[3]):.2f}% at {worst[0]} ({worst[1]:.1f}, {worst[2]:.1f}), "
-                  f"{drop(worst[3]) * MARGIN:.2f}% at {MARGIN} times peak (limit {limit * MARGIN:.1f}%)")
+        drops = result["drops"]
+        for net, worst in result["worst"].items():
+            drop = drops[net](worst[3])
+            print(f"{net}: worst {drop:.2f}% at {worst[0]} ({worst[1]:.1f}, {worst[2]:.1f}), "
+                  f"{drop * MARGIN:.2f}% at {MARGIN} times peak (limit {limit * MARGIN:.1f}%)")
 
         if arguments.picture:
+            die = result["die"]
             if die is None:
                 raise MapError("the run gives no die size: run the placement check with power and ir")
+            points = result["points"]
+            bumps = {bump: net for net, found in result["nets"].items() for bump in found}
             top = max(limit, max(drops[net](point[3]) for net in points for point in points[net]))
             top = 0.5 * int(top / 0.5 + 0.999)
             panels = [panel(points[net], drops[net], die, top, bumps, net) for net in ("VDD", "VSS")]
-            caption = (f"Generated by scripts/ir_map.py from the sign-off power and ir checks on the "
-                       f"{peak['name']} part of the peak run, {figures['power_mw']:.1f} mW at TT. "
-                       f"An estimate on the stated SRAM power.")
-            picture(arguments.picture, panels, top, limit, caption)
+            caption = [f"Run {arguments.run}, commit {arguments.commit}: the sign-off power and ir checks on the "
+                       f"{peak['name']} part of the peak run, {figures['power_mw']:.1f} mW at TT.",
+                       "Generated by scripts/ir_map.py. An estimate on the stated SRAM power."]
+            picture(arguments.picture, panels, top, limit, caption,
+                    source_text(arguments.run, arguments.commit, peak["database"]))
             print(f"picture: {arguments.picture}")
     except (MapError, PeakError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"error: {error}")

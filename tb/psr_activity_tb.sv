@@ -35,6 +35,7 @@ module psr_activity_tb;
     case (test)
       "idle": dump_phase = "idle";
       "sustained": dump_phase = "sustained traffic";
+      "peak": dump_phase = "traffic";
       default: begin
         $display("ACTIVITY FAIL no dump phase for test %s", test);
         dump_phase = "";
