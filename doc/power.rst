@@ -68,7 +68,6 @@ Not run
 -------
 
 - ``make power-peak``, ``make ir-map``, ``make grid-tracks``, the idle-ratio check with its peak option and ``make notes`` make every table of this note again on whatever block the build folder holds.
-- The workload and track tables were not made from run ``clean12``, whose idle-ratio check wrote no figures file and ran without the peak test, and whose floorplan shares were not written as figures. The other tables and the picture are from that run.
 - The generator holds the sign-off runs to the commit through the sources that sign-off records (RTL, testbench, constraints and the design file). The flow scripts are not among them, so a commit that differs only in its flow passes.
 - The strap tables rest on the abstract's strap list and the track table on the floorplan database of the build folder, which carry no digest of the routed block, and the bump centres come from the grid script of the checkout.
 - The sentences around the tables (which bumps carry the most, where the pairs stand, what each layer carries) are written by hand and are not held to the tables.

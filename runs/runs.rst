@@ -483,3 +483,21 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass; detailed route 0 violations after 6 passes (25 min); worst data slew 293.1 ps at SS
      - 9,828
      - Tenth pass: the last commit from an empty build folder
+   * - rel11: commit d7f82d5 in a fresh clone from an empty build folder, make signoff (SIGNOFF PASS)
+     - GDS
+     - +25.7 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - 0 (global route)
+     - routing, DRC and LVS pass; detailed route 0 violations after 5 passes (18 min 37 s); worst data slew 293.8 ps at SS
+     - 9,828
+     - Release 1.1: one make signoff from an empty build folder
+   * - rel11, release bars: signoff --release on the same build (SIGNOFF PASS, 29 checks)
+     - sign-off
+     - +25.7 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing, DRC and LVS pass; record check within 2% of runs/signoff.csv
+     - 9,828
+     - Release 1.1: one make signoff from an empty build folder

@@ -15,11 +15,11 @@ jihlava_psr,core_area_um2,35407.4
 jihlava_psr,die_area_um2,36241.7
 jihlava_psr,excepted_endpoints,621
 jihlava_psr,exceptions,18
-jihlava_psr,hold_slack_ns,0.015001
+jihlava_psr,hold_slack_ns,0.015
 jihlava_psr,max_delays_ns,11
 jihlava_psr,period_ns,1
-jihlava_psr,power_mw,78.1717
-jihlava_psr,setup_slack_ns,0.027236
+jihlava_psr,power_mw,78.1705
+jihlava_psr,setup_slack_ns,0.025738
 jihlava_psr,synth_cells,51900
 jihlava_psr,timed_endpoints,77227
-jihlava_psr,wire_length_um,508038
+jihlava_psr,wire_length_um,508065

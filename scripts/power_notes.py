@@ -143,11 +143,21 @@ def accessed_power(test, entry, leakage):
     return logic, entry["clock_mw"], macros, logic + entry["clock_mw"] + macros
 
 
+# The idle-ratio model (Verilator) prints the bench's marks 5 to 6 ns before the sign-off
+# simulation does, so the two windows of one part match in length and start close together.
+WINDOW_OFFSET_NS = 10.0
+WINDOW_LENGTH_NS = 1.0
+
+
 def workloads_table(largest, tests, leakage, title):
     peak = tests.get("peak")
-    if peak is not None and tuple(peak["window_ns"]) != largest["window"]:
-        raise NoteError(f"the idle-ratio peak window {window(peak['window_ns'])} ns is not the sign-off "
-                        f"window of the {largest['name']} part, {window(largest['window'])} ns")
+    if peak is not None:
+        start, end = peak["window_ns"]
+        expected_start, expected_end = largest["window"]
+        if abs(start - expected_start) > WINDOW_OFFSET_NS or \
+                abs((end - start) - (expected_end - expected_start)) > WINDOW_LENGTH_NS:
+            raise NoteError(f"the idle-ratio peak window {window(peak['window_ns'])} ns is not the sign-off "
+                            f"window of the {largest['name']} part, {window(largest['window'])} ns")
     rows = [["peak, for the grid", f"sign-off power check, {largest['name']} part of ``+test=peak``, "
              f"{window(largest['window'])} ns", *split_power(largest["figures"])]]
     runs = [("peak, by accesses", "peak", "{name} part of ``+test=peak``"),
