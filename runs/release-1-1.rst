@@ -21,7 +21,7 @@ Release 1.1 is the block of the tenth pass, built once more for hand-off. Its RT
    * - ``rel11``, notes and package
      - the checkout moved to commit e833a12 and then to the notes commit; the views read back again, the idle-ratio check with its peak test, the track shares, the drop map, ``make notes``, ``make package``, ``make check-package``, ``make package-fault``
      - hand-off package
-     - see below
+     - the notes and a package of 35 files; the package check passes, and fails on a copy with one pin moved
 
 The build
 ---------
@@ -112,3 +112,48 @@ Release bars
    PASS  drc          3 of 3 items passed, 606 s
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS jihlava_psr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Notes and package
+-----------------
+
+The hand-off tables were then written from this build folder. The checkout of ``rel11`` moved to commit e833a12, which adds the generators, the package targets and the idle-ratio check's peak test, and changes no input of any stage: every stage stamp stayed as it was, and ``make release``, ``make check-views`` and ``make idle-ratio`` found the block up to date. In that order, without a rebuild:
+
+- ``make check-views`` read the views back again with the script that writes its report for the notes, with the same figures as in ``make signoff`` (models within 8.9 ps functional and 16.4 ps scan at SS, 6.4 and 13.8 ps at FF).
+- ``make idle-ratio`` ran the check again with the peak test's traffic part. Its wrapper had changed, so the model was built again (1,969 s). Idle 0.314 mW against 19.186 mW sustained, 1.6%, and 17.219 mW of cells in the peak test's traffic part. The model prints the bench's marks 5 ns before the sign-off simulation does (6,212.5 against 6,217.5 ns, with the same 3,183 ns of length), so the power note's generator matches the two windows by length and by a start within 10 ns. It failed on the first try, when it asked for equal windows, and it fails on a window that starts 25 ns before sign-off's and runs 20 ns longer.
+- ``make grid-tracks``, ``make ir-map RUN=rel11 BUILT=d7f82d5``, ``make notes RUN=rel11 BUILT=d7f82d5``, ``python3 scripts/path_excerpts.py`` and ``make picture``. The placed picture came out identical to ``clean12``'s, since placement repeats.
+
+Commit ab990f5 holds the notes so made. At that commit ``make package RUN=rel11 BUILT=d7f82d5`` collected 35 files, and its manifest is committed as ``runs/release-1.1.manifest``:
+
+.. code-block:: text
+
+   package /var/cache/jihlava_psr/rel11/package: 35 files, run rel11, built from d7f82d5, commit ab990f5
+   stamps 8 stages, 71 sources equal to commit ab990f5
+
+``make check-package`` held the package to its manifest and read its views back as collected, into a work folder of its own:
+
+.. code-block:: text
+
+   manifest: 35 files, run rel11, built from d7f82d5, commit ab990f5
+   model SS: 1616 port checks, largest differences functional +8.9 ps (ahb_hrdata[25] setup), scan -16.4 ps (scan_in[27] setup)
+   VIEWS CHECK PASS
+   PACKAGE CHECK PASS
+
+``make package-fault`` copied the package, moved ``s_axis_tdata[0]`` in the abstract from the west edge to the east, and ran the same check on the copy, which failed on both the manifest and the read-back:
+
+.. code-block:: text
+
+   FAIL abstract: s_axis_tdata[0] is on M4 at (232.248, 18.0), planned on the west edge on M4
+   FAIL abstract: an obstruction on M4 covers pin s_axis_tdata[0]
+   VIEWS CHECK FAIL
+   FAIL jihlava_psr.lef differs from MANIFEST (size 182763, listed 182756)
+   PACKAGE CHECK FAIL
+   PACKAGE FAULT CAUGHT
+
+The generators were seen to fail on bad inputs while they were written: the integration notes' generator on a LEF without a pin, a report without the verdict, a renamed pin, a missing clock arrival and a budget that does not add up; the power note's on idle-ratio figures without the peak run, a drop map from another run, a commit whose constraints differ from the sign-off runs', a bad strap line and a missing layer of track shares. Each stopped with an error and wrote nothing.
+
+What was not done
+-----------------
+
+- The idle-ratio figure and the views' report in the notes come from the checks run again on the block after ``make signoff``, with the scripts of commit e833a12, not from the runs within it. Both gave the same figures as the runs within it.
+- The SRAM clock pins read 50.1 to 78.8 ps of slew at TT on this block (above); no limit covers them, and release 1.1 leaves them as they are.
+- No rebuild of commit ab990f5 itself was made. It differs from d7f82d5 in scripts, notes and the idle-ratio wrapper, and in no input of a stage.
