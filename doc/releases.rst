@@ -84,4 +84,4 @@ Release 1.0 was not signed off. It is commit 6d7d449, whose RTL, constraints and
 - The misses were hold of -1.1 ps at FF in shift on ``rst_core_n`` into the reset synchronizer's first stage, and 66.1 ps of clock-pin slew at TT on the root gate's enable flop (limit 60). Our own peak check also failed on the BIST part's drop, 2.40% on VDD and 2.77% on VSS against 2.4%.
 - Setup was +28.0 ps, the drop at peak 1.54% and 1.94%, and the power at peak 77.94 mW.
 
-The fifth to tenth passes closed the three misses: the reset synchronizer's clock path and first stage, the enable flop's clock pin, and the BIST write data (run records "Fifth pass" to "Tenth pass"). Release 1.0's hand-off tables were typed from its views and are replaced by the generated tables of release 1.1.
+The fifth to tenth passes closed the three misses: the reset synchronizer's clock path and first stage, the enable flop's clock pin, and the BIST write data (run records "Fifth pass: new cells in the ECO, the test modes' hold and the BIST drop" to "Tenth pass: the last commit from an empty build folder"). Release 1.0's hand-off tables were typed from its views and are replaced by the generated tables of release 1.1.

@@ -12,7 +12,7 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 ## RTL freeze
 
-The RTL was frozen at commit 99a4a5e. It has changed twice since. The first change, at commit 4b2c9b9, came from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). The second change, at commits 797777a and 7701571, came from the BIST part of our own peak check: in BIST the macros' write data now hold the write value of the current March element, and the comparators' read background that of the element, so both change only between elements (power note, Static IR drop). The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on it, and the present block is routed from it (run record "Tenth pass: the last commit from an empty build folder"). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 99a4a5e. It has changed twice since. The first change, at commit 4b2c9b9, came from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). The second change, at commits 797777a and 7701571, came from the BIST part of our own peak check: in BIST the macros' write data now hold the write value of the current March element, and the comparators' read background that of the element, so both change only between elements (power note, Static IR drop). The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on it, and release 1.1 is routed from it (run record "Release 1.1: one make signoff from an empty build folder"). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
