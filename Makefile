@@ -53,7 +53,7 @@ ORFS := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE)"
 ORFS_LATE := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE_LATE)"
 
 .PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function \
-	fourstate copy-limit scan-shift cell-mix clock-tree idle-ratio power-peak ir-map grid-tracks views \
+	fourstate copy-limit scan-shift cell-mix clock-tree tree-judge idle-ratio power-peak ir-map grid-tracks views \
 	check-views ci signoff signoff-checks clean picture notes package check-package package-fault release FORCE
 all: final
 
@@ -80,7 +80,7 @@ $(eval $(call stamp,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*) flow/sy
 $(eval $(call stamp,floorplan,flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
 $(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/checks.tcl flow/layer_rc.tcl))
 $(eval $(call stamp,place,flow/supplies.tcl))
-$(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
+$(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
 $(eval $(call stamp,route,flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_reach.tcl,route threads $(ROUTE_THREADS)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/eco_slew.tcl flow/layer_rc.tcl,$(ECO_SETTINGS)))
 $(eval $(call stamp,final,flow/final.tcl))
@@ -164,11 +164,32 @@ scan-shift: $(RESULTS)/6_final.odb
 
 # Insertion delay, skew, port registers and clock-pin slew of the routed tree at each corner, on the
 # flow's own extraction.
+# Each corner's report is kept in build/clock_tree for the integration notes.
 clock-tree: $(RESULTS)/6_final.odb
+	mkdir -p build/clock_tree
 	status=0; \
 	for corner in SS TT FF; do \
 		CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
-			openroad -exit -no_splash scripts/clock_tree.tcl || status=1; \
+			openroad -exit -no_splash scripts/clock_tree.tcl >build/clock_tree/$$corner.txt 2>&1 || status=1; \
+		cat build/clock_tree/$$corner.txt; \
+	done; \
+	exit $$status
+
+# The tree judged on the flow's estimates, at the tree step (STAGE=cts) or the global route (STAGE=grt),
+# before the detailed route: the same figures as clock-tree, with the worst slack of the SRAMs' paths.
+tree-judge:
+	@case "$(STAGE)" in cts|grt) ;; *) echo "error: give STAGE as cts or grt"; exit 1;; esac
+	mkdir -p build/tree_judge
+	status=0; \
+	for corner in SS TT FF; do \
+		if [ $(STAGE) = cts ]; then \
+			CORNER=$$corner ODB=$(RESULTS)/4_cts.odb PARASITICS=placement \
+				openroad -exit -no_splash scripts/clock_tree.tcl >build/tree_judge/$(STAGE)_$$corner.txt 2>&1 || status=1; \
+		else \
+			CORNER=$$corner ODB=$(RESULTS)/5_1_grt.odb PARASITICS=global_routing GUIDES=$(RESULTS)/route.guide \
+				openroad -exit -no_splash scripts/clock_tree.tcl >build/tree_judge/$(STAGE)_$$corner.txt 2>&1 || status=1; \
+		fi; \
+		grep -v '^\[' build/tree_judge/$(STAGE)_$$corner.txt; \
 	done; \
 	exit $$status
 

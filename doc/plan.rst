@@ -426,11 +426,11 @@ Clock tree
 The trees are built by OpenROAD's tree builder from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``), with clock wires estimated on M5 and routed on M4 to M7. Before the tree is built:
 
 - the root gate becomes an ``ICGx4``, because the ``ICGx1`` of the RTL drove the whole core tree with a slew of 225 ps,
-- the SRAM clock pins leave the core net, because the builder would put them on a macro tree of their own, clocked well ahead of the registers around them.
+- each SRAM clock pin gets a ``BUFx4`` of its own beside the pin, on the SRAM's pin edge past the halo, so that the builder takes the buffer's input as a sink of the core tree, as it takes a clock gate's, and the buffer drives the 25 fF pin over a few microns, as a local gate drives its registers.
 
 Before the tree is built, each of the 204 synthesized gates is also cloned until every copy clocks at most 16 registers within 24 um (half perimeter), and each copy is placed among its registers. The builder then reaches 1,206 gates and the leaf buffers of the ungated registers at about the same depth, and each gate drives one short net. Registers of one enable spread up to 200 um before, and the subtrees below those gates spread the leaf arrivals.
 
-Once the tree is built, each SRAM clock pin joins the nearest leaf net of the core tree that drives ungated registers. Where that leaf's driver stands 40 um or more away, the SRAM gets a ``BUFx12`` of its own, halfway to the driver and fed from the net above the leaf, so that it is clocked with the leaf and the leaf's registers do not carry its wire. Long clock wires are otherwise left to the builder, because buffers added below a balanced level delay only the leaves behind them. The scan chains are then reordered along the tree (see Scan). The leaves that hold registers on port paths and arrive more than 25 ps before the mean get one or two ``BUFx2`` in front of their leaf buffer, since port budgets count from the mean clock arrival. Timing repair runs last, on the final tree, with the constraints read again. Every repair keeps 30 ps of setup margin, 15 ps of hold margin and 20% of slew and capacitance margin, since extraction after detailed routing took about 40 ps of setup, 15 ps of hold at FF and 20% of slew from the flow's estimates in the first sign-off run.
+The builder files the gates and the SRAM buffers as sinks of one tree on the core net and forks the ungated registers onto a tree of their own, balanced against it; the SRAMs are thus clocked at the depth of the gated registers, and their clock pins are held to the register pins' slew limit by our own clock-tree check. The fakeram views give the SRAM clock pins no clock-tree path, so an SRAM's insertion is what the tree gives at its pin. Long clock wires are otherwise left to the builder, because buffers added below a balanced level delay only the leaves behind them. The scan chains are then reordered along the tree (see Scan). The leaves that hold registers on port paths and arrive more than 25 ps before the mean get one or two ``BUFx2`` in front of their leaf buffer, since port budgets count from the mean clock arrival. Timing repair runs last, on the final tree, with the constraints read again. Every repair keeps 30 ps of setup margin, 15 ps of hold margin and 20% of slew and capacitance margin, since extraction after detailed routing took about 40 ps of setup, 15 ps of hold at FF and 20% of slew from the flow's estimates in the first sign-off run.
 
 The routed block then passes an ECO stage on its own extraction. Clock buffers and gates on the path of the latest port register are swapped to SLVT until it lies within 30 ps of the mean arrival, data cells on setup paths under 10 ps are swapped to SLVT and those on hold paths under 5 ps to RVT, where the other check allows. The buffers on the clock path of the reset synchronizer's first stage and the first stage itself are swapped to SLVT, the input buffer of ``rst_core_n`` and the buffer that drives the root clock gate to RVT, because in shift the tester drives that port as a clocked input into the synchronizer, counted from a register behind the root gate, a path that the flow's func constraints do not time. Hold in shift and mbist at FF and TT is timed in sessions of its own, one mode and corner each, and reported. The swaps keep every footprint and pin, so the routing stays as it is. The extraction runs in an OpenROAD session of its own, since OpenRCX rewrites the wires of the database that it extracts. New cells (delay cells for those hold endpoints, hold buffers in func, a buffer for a clock pin over the slew limit) need a new detailed route of the whole block, which on this block took two hours for its first two passes and then stopped with DRT-1231, so they are off (``ECO_NEW_CELLS = 0``).
 

@@ -33,14 +33,7 @@ foreach inst [$block getInsts] {
   lassign [$iterm getAvgXY] found x y
   lassign [$driver getAvgXY] found driver_x driver_y
   set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  # A leaf that also drives an SRAM's clock pin carries a load that the tree builder never saw (the
-  # SRAMs are hung on the register tree after it, flow/sram_clocks.tcl): on the ninth pass's route two
-  # flops six and eight microns from such a leaf's driver read 70.5 and 78.8 ps at TT.
-  set sram_leaf 0
-  foreach other [$net getITerms] {
-    if {[[[$other getInst] getMaster] isBlock]} { set sram_leaf 1 }
-  }
-  if {($distance > $reach || $sram_leaf) && [get_property [get_pins [$inst getName]/CLK] slew_max] > $slew_limit} {
+  if {$distance > $reach && [get_property [get_pins [$inst getName]/CLK] slew_max] > $slew_limit} {
     lappend far [list $iterm $distance]
   }
 }
@@ -81,7 +74,7 @@ foreach entry $far {
   lappend edited [list $iterm $index $reference_pin $reference_before]
   incr index
 }
-utl::info FLW 956 "[llength $far] register clock pins farther than 40 um from their leaf driver, or on an SRAM's leaf, with over 70 ps of slew at SS"
+utl::info FLW 956 "[llength $far] register clock pins farther than 40 um from their leaf driver with over 70 ps of slew at SS"
 
 if {[llength $far] > 0} {
   global_connect

@@ -58,7 +58,7 @@ export SCAN_CHAINS = 32
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 # Large LVT buffers only: the small ones added levels and 40 ps of insertion in the first trees.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl

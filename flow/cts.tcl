@@ -1,8 +1,6 @@
-# SRAM CLOCKS
 # Long clock wires are left to the tree builder. Buffering wires over 50 um after it, as before, put
 # up to 60 ps below a balanced level and made the port registers of the north-east corner the latest
 # of the block.
-source $::env(FLOW_DIR)/sram_clocks.tcl
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/scan_reorder.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl

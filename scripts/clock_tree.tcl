@@ -1,6 +1,10 @@
 # Usage: CORNER=SS|TT|FF ODB=... SPEF=... openroad -exit scripts/clock_tree.tcl
+#        CORNER=... ODB=... PARASITICS=placement|global_routing [GUIDES=route.guide] openroad -exit ...
 # Insertion delay, skew and clock-pin slew of clk_core on the routed block, at one corner, with the
-# port registers' distance from the mean arrival. Fails where the plan's clock targets are missed.
+# port registers' distance from the mean arrival, and each SRAM clock pin's slew and arrival against
+# the mean and against the registers that it exchanges data with. Fails where the plan's clock
+# targets are missed. Without SPEF it judges the tree step's or the global route's database on the
+# flow's own estimates, with the same figures and the worst slack of the SRAMs' paths.
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set port_limit 50.0
@@ -29,7 +33,27 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram7_256x32} 
 
 # DESIGN
 read_db $::env(ODB)
-read_spef $::env(SPEF)
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
+if {$spef ne ""} {
+  read_spef $spef
+  set source "extracted parasitics ($spef)"
+} elseif {$parasitics eq "placement" || $parasitics eq "global_routing"} {
+  # The flow's own estimates: the platform's layer and wire values, the clock wires on M5 as the
+  # tree step sets them (flow/cts_pre.tcl), and the global route's guides where they are asked for.
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  source flow/layer_rc.tcl
+  set_wire_rc -clock -layer M5
+  if {$parasitics eq "global_routing"} {
+    read_guides $::env(GUIDES)
+  }
+  estimate_parasitics -$parasitics
+  set source "$parasitics estimates"
+} else {
+  puts "FAIL: give SPEF, or PARASITICS as placement or global_routing"
+  exit 1
+}
+puts "parasitics: $source"
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -119,10 +143,107 @@ foreach entry $slews {
 }
 puts [format "register clock-pin slew: worst %.1f ps at %s, %d of %d pins over %.0f ps" \
   [lindex $slews 0 0] [lindex $slews 0 1] $slow [llength $slews] $slew_limit]
-foreach pin [get_pins -hierarchical */clk] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne ""} {
-    puts [format "SRAM clock-pin slew: %.1f ps at %s" $slew [get_full_name $pin]]
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin is held to the register pins' limit at TT. Its arrival, midway between early and
+# late like a register's, is given against the mean of the registers and against the mean of its
+# partners: the registers that its inputs come from and that its outputs reach.
+set srams {}
+foreach cell [get_cells *] {
+  if {[string match fakeram* [get_property $cell ref_name]]} {
+    lappend srams $cell
+  }
+}
+if {[llength $srams] != 11} {
+  puts "FAIL: expected 11 SRAMs, found [llength $srams]"
+  exit 1
+}
+proc register_cells {pins arrivals} {
+  set cells {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $arrivals $name]} {
+      dict set cells $name 1
+    }
+  }
+  return [dict keys $cells]
+}
+set sram_slow 0
+set sram_slews {}
+set sram_offsets {}
+foreach cell [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $srams] {
+  set name [get_full_name $cell]
+  set clock_pin [get_pins $name/clk]
+  set slew [get_property $clock_pin slew_max]
+  set late [get_property $clock_pin arrival_max_rise]
+  set early [get_property $clock_pin arrival_min_rise]
+  if {$slew eq "" || $late eq "" || $early eq ""} {
+    puts "FAIL: SRAM clock pin $name/clk is not timed"
+    exit 1
+  }
+  set arrival [expr {($late + $early) / 2.0}]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    set direction [get_property $pin direction]
+    if {[get_name $pin] eq "clk"} continue
+    if {$direction eq "input"} { lappend inputs $pin }
+    if {$direction eq "output"} { lappend outputs $pin }
+  }
+  set partners [lsort -unique [concat \
+    [register_cells [get_fanin -to $inputs -startpoints_only -flat] $arrivals] \
+    [register_cells [get_fanout -from $outputs -endpoints_only -flat] $arrivals]]]
+  if {[llength $partners] == 0} {
+    puts "FAIL: no partner registers found for $name"
+    exit 1
+  }
+  set sum 0.0
+  foreach partner $partners {
+    set sum [expr {$sum + [dict get $arrivals $partner]}]
+  }
+  set partner_mean [expr {$sum / [llength $partners]}]
+  puts [format "SRAM clock pin %s: slew %.1f ps, arrival %.1f ps, %+.1f from the mean, %+.1f from its %d partner registers (mean %.1f)" \
+    $name/clk $slew $arrival [expr {$arrival - $mean}] [expr {$arrival - $partner_mean}] [llength $partners] $partner_mean]
+  lappend sram_slews $slew
+  lappend sram_offsets [expr {$arrival - $mean}]
+  if {$slew > $slew_limit} {
+    incr sram_slow
+  }
+}
+puts [format "SRAM clock-pin slew: %.1f to %.1f ps, %d of %d pins over %.0f ps" \
+  [tcl::mathfunc::min {*}$sram_slews] [tcl::mathfunc::max {*}$sram_slews] $sram_slow [llength $srams] $slew_limit]
+puts [format "SRAM clock arrival: %+.1f to %+.1f ps from the mean" \
+  [tcl::mathfunc::min {*}$sram_offsets] [tcl::mathfunc::max {*}$sram_offsets]]
+
+# SLACK ON ESTIMATES
+# At the tree step and the global route, the worst slack of the whole block and of the SRAMs' own
+# paths, into their inputs and out of their outputs, in the func constraints.
+proc worst_pin_slack {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack eq "" || ![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+if {$spef eq ""} {
+  set sram_inputs {}
+  set sram_outputs {}
+  foreach pin [get_pins -of_objects $srams] {
+    if {[get_name $pin] eq "clk"} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} { lappend sram_inputs $pin }
+    if {$direction eq "output"} { lappend sram_outputs $pin }
+  }
+  foreach delay {max min} {
+    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+    puts [format "%s: worst %.1f ps; into SRAMs %s ps, out of SRAMs %s ps" $kind \
+      [expr {[sta::worst_slack_cmd $delay] * 1e12}] \
+      [worst_pin_slack $sram_inputs slack_$delay] [worst_pin_slack $sram_outputs slack_$delay]]
   }
 }
 
@@ -134,6 +255,10 @@ if {$over > 0} {
 }
 if {$corner eq "TT" && $slow > 0} {
   puts "FAIL: clock-pin slew over $slew_limit ps at TT"
+  set failed 1
+}
+if {$corner eq "TT" && $sram_slow > 0} {
+  puts "FAIL: SRAM clock-pin slew over $slew_limit ps at TT"
   set failed 1
 }
 if {$failed} {

@@ -233,6 +233,56 @@ def clocks_table(views, run, commit):
                        "Earliest to latest register in the model (ps)"], rows)
 
 
+# SRAM CLOCK ARRIVALS
+SRAM_LINE = re.compile(rf"^SRAM clock pin (\S+)/clk: slew ({NUMBER}) ps, arrival ({NUMBER}) ps, ([+-]{NUMBER}) from the mean, "
+                       rf"([+-]{NUMBER}) from its (\d+) partner registers \(mean ({NUMBER})\)$")
+MEAN_LINE = re.compile(rf"^insertion delay: mean ({NUMBER}) ps, ")
+
+
+def clock_tree_report(folder, corner):
+    path = folder / f"{corner}.txt"
+    lines = read(path).splitlines()
+    if f"CLOCK TREE CHECK PASSED at {corner}" not in lines or any(line.startswith("FAIL") for line in lines):
+        raise NotesError(f"{path} gives no CLOCK TREE CHECK PASSED verdict at {corner}")
+    if not any(line.startswith("parasitics: extracted parasitics") for line in lines):
+        raise NotesError(f"{path} is not a check of the routed block's extraction")
+    means = [MEAN_LINE.match(line) for line in lines if line.startswith("insertion delay:")]
+    if len(means) != 1 or not means[0]:
+        raise NotesError(f"{path}: no single line of the registers' mean insertion delay")
+    srams = {}
+    for line in lines:
+        if line.startswith("SRAM clock pin "):
+            match = SRAM_LINE.match(line)
+            if not match:
+                raise NotesError(f"{path}: unparsed line: {line}")
+            name, slew, arrival, offset, partner_offset, partners, _ = match.groups()
+            srams[name] = (float(slew), float(arrival), float(offset), float(partner_offset), int(partners))
+    if len(srams) != 11:
+        raise NotesError(f"{path}: {len(srams)} SRAM clock pins, expected 11")
+    return float(means[0].group(1)), srams
+
+
+def sram_clocks_table(folder, run, commit):
+    reports = {corner: clock_tree_report(folder, corner) for corner in CORNERS}
+    first = next(iter(CORNERS))
+    names = sorted(reports[first][1])
+    for corner, (_, srams) in reports.items():
+        if sorted(srams) != names:
+            raise NotesError(f"the clock-tree reports name different SRAMs at {first} and {corner}")
+    header = ["Clock pin"] + [f"{corner}: arrival, from the mean, from partners (ps)" for corner in CORNERS] + \
+        ["Slew at TT (ps)"]
+    rows = [["Registers of ``clk_core``, mean"] + [f"{reports[corner][0]:.1f}" for corner in CORNERS] + ["(limit 60)"]]
+    for name in names:
+        row = [f"``{name}/clk``"]
+        for corner in CORNERS:
+            slew, arrival, offset, partner_offset, partners = reports[corner][1][name]
+            row.append(f"{arrival:.1f}, {offset:+.1f}, {partner_offset:+.1f}")
+        row.append(f"{reports['TT'][1][name][0]:.1f}")
+        rows.append(row)
+    return list_table(f"SRAM clock arrival beside the registers', rising edge, func mode, midway between early and "
+                      f"late (run {run}, commit {commit})", header, rows)
+
+
 # INPUT STREAM EXAMPLE
 def stream_budget():
     text = read(INTERFACES)
@@ -302,6 +352,8 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run that built the block")
     parser.add_argument("--commit", required=True, help="commit that the block was built from")
     parser.add_argument("--check-report", type=Path, help="report of make check-views, VIEWS/check/report.txt unless given")
+    parser.add_argument("--clock-tree", type=Path, default=ROOT / "build/clock_tree",
+                        help="folder of make clock-tree's reports, one a corner")
     parser.add_argument("--out", type=Path, default=ROOT / "doc/generated")
     arguments = parser.parse_args()
     views = arguments.views
@@ -319,6 +371,7 @@ def main():
     tables = {
         "integration_pins.rst": pins_table(views, size, signal, arguments.run, commit),
         "integration_clocks.rst": clocks_table(views, arguments.run, commit),
+        "integration_sram_clocks.rst": sram_clocks_table(arguments.clock_tree, arguments.run, commit),
         "integration_input_stream.rst": stream_sentence(views, arguments.run),
         "integration_model.rst": model_table(report, arguments.run, commit),
     }
