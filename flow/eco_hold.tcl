@@ -45,3 +45,54 @@ for {set round 0} {$round < 20} {incr round} {
 }
 set hold [eco_worst_slack min]
 utl::info FLW 985 [format "%d cells swapped to RVT for hold, worst hold slack %.1f ps" $swaps $hold]
+
+# CLOCK SIDE OF THE LAST HOLD ENDPOINTS
+# An endpoint that the swaps leave under the margin has no data cell left that may be slowed. On the
+# routed block of the first tree with SRAM clock buffers (run s18) the output port register
+# m_axis_tkeep[15], already in RVT, drove the scan input of u_emit.u_merger.u_skid.ring_data[1][221]
+# directly, and the capture leaf was clocked 31 ps after the launch leaf at FF: hold 11.9 ps. Such an
+# endpoint gets the clock cells on its capture register's clock path, nearest the register first, in
+# SLVT, which clocks that register earlier. A swap stays only where the endpoint gains, setup keeps its
+# margin, no hold endpoint falls below the worst before it, and the earliest port register stays within
+# the port target or where it was.
+set clock_swaps 0
+set tried {}
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} break
+  set path_end [lindex $ends 0]
+  set end_object [$path_end pin]
+  set end_pin [get_full_name $end_object]
+  set end_slack [sta::time_sta_ui [$path_end slack]]
+  set capture ""
+  foreach pin [get_pins -of_objects [get_cells -of_objects $end_object]] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} { set capture $pin }
+  }
+  if {$capture eq ""} break
+  lassign [earliest_port_register] early_pin early_offset
+  set early_floor [expr {min($early_offset, -$port_target)}]
+  set kept 0
+  foreach inst [clock_path_buffers $capture] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $tried [$inst getName]] >= 0 || ![regexp {_ASAP7_75t_(L|R)$} $master]} continue
+    lappend tried [$inst getName]
+    set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    set gained [get_property $end_object slack_min]
+    set setup [eco_worst_slack max]
+    set hold [eco_worst_slack min]
+    lassign [earliest_port_register] early_pin early_offset
+    if {$gained > $end_slack && $setup >= $setup_margin && $hold >= $end_slack && $early_offset >= $early_floor} {
+      utl::info FLW 968 [format "%s to SLVT for hold at %s: %.1f to %.1f ps, worst setup %.1f ps, worst hold %.1f ps" \
+        [$inst getName] $end_pin $end_slack $gained $setup $hold]
+      incr clock_swaps
+      set kept 1
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  if {!$kept} break
+}
+set hold [eco_worst_slack min]
+utl::info FLW 969 [format "%d clock cells swapped to SLVT for hold, worst hold slack %.1f ps" $clock_swaps $hold]
