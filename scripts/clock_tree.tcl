@@ -216,9 +216,9 @@ puts [format "SRAM clock-pin slew: %.1f to %.1f ps, %d of %d pins over %.0f ps" 
 puts [format "SRAM clock arrival: %+.1f to %+.1f ps from the mean" \
   [tcl::mathfunc::min {*}$sram_offsets] [tcl::mathfunc::max {*}$sram_offsets]]
 
-# SLACK ON ESTIMATES
-# At the tree step and the global route, the worst slack of the whole block and of the SRAMs' own
-# paths, into their inputs and out of their outputs, in the func constraints.
+# SLACK
+# The worst slack of the whole block and of the SRAMs' own paths, into their inputs and out of their
+# outputs, in the func constraints at this corner, for the record of the tree (sign-off judges slack).
 proc worst_pin_slack {pins property} {
   set worst ""
   foreach pin $pins {
@@ -230,21 +230,19 @@ proc worst_pin_slack {pins property} {
   }
   return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
 }
-if {$spef eq ""} {
-  set sram_inputs {}
-  set sram_outputs {}
-  foreach pin [get_pins -of_objects $srams] {
-    if {[get_name $pin] eq "clk"} continue
-    set direction [get_property $pin direction]
-    if {$direction eq "input"} { lappend sram_inputs $pin }
-    if {$direction eq "output"} { lappend sram_outputs $pin }
-  }
-  foreach delay {max min} {
-    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
-    puts [format "%s: worst %.1f ps; into SRAMs %s ps, out of SRAMs %s ps" $kind \
-      [expr {[sta::worst_slack_cmd $delay] * 1e12}] \
-      [worst_pin_slack $sram_inputs slack_$delay] [worst_pin_slack $sram_outputs slack_$delay]]
-  }
+set sram_inputs {}
+set sram_outputs {}
+foreach pin [get_pins -of_objects $srams] {
+  if {[get_name $pin] eq "clk"} continue
+  set direction [get_property $pin direction]
+  if {$direction eq "input"} { lappend sram_inputs $pin }
+  if {$direction eq "output"} { lappend sram_outputs $pin }
+}
+foreach delay {max min} {
+  set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+  puts [format "%s: worst %.1f ps; into SRAMs %s ps, out of SRAMs %s ps" $kind \
+    [expr {[sta::worst_slack_cmd $delay] * 1e12}] \
+    [worst_pin_slack $sram_inputs slack_$delay] [worst_pin_slack $sram_outputs slack_$delay]]
 }
 
 # VERDICT
