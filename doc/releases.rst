@@ -3,10 +3,103 @@ Jihlava-PSR releases
 
 A release is a block built by one uninterrupted ``make signoff`` from an empty build folder in a fresh clone, judged by ``signoff run signoff/jihlava_psr.toml --release`` on that build, and handed off as the package that ``make package`` collects from it. Git tags do not travel with the repository, so each release is recorded here by its commits.
 
+Release 1.2
+-----------
+
+Release 1.2 is signed off under the release bars. It makes every SRAM clock pin a sink of the clock tree from the tree step on, where release 1.1 hung the pins on register leaves after the tree was built, and its ECO swaps a capture register's clock cells where no data cell is left to mend hold. Its hand-off tables, package manifest and pictures all come from one build, run ``rel12`` (run record "Release 1.2: SRAM clock pins as sinks of the tree").
+
+.. list-table:: Release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Block built from
+     - commit 8309e2c (RTL, constraints and flow), in a fresh clone with an empty build folder
+   * - Release commit
+     - 1e66e7e, which adds the notes generated from that build to the same RTL, constraints and flow; the package was collected at this commit
+   * - Build
+     - ``make signoff THREADS=8`` (``ROUTE_THREADS`` 14), 136 min 18 s, exit 0, with the sign-off of run ``s18``, tree judgements and a CI run beside it
+   * - Sign-off
+     - ``--record``: SIGNOFF PASS, 28 checks; ``--release``: SIGNOFF PASS, 29 checks, the record check among them; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - Our own checks
+     - all pass in the same ``make signoff``: floorplan, cell mix, clock tree (now with the SRAM clock pins), views, peak power, scan shift, four-state, copy limit, idle ratio
+   * - Hand-off package
+     - ``make package RUN=rel12 BUILT=8309e2c`` at commit 1e66e7e: 36 files (those of release 1.1 and the SRAM clock table of the integration notes) and a manifest of each file's size and SHA-256, copied to ``runs/release-1.2.manifest``; ``make check-package`` passes on it, and fails on a copy with one pin of the abstract moved (``make package-fault``)
+
+The release's figures against the specification's limits, all from run ``rel12``:
+
+.. list-table:: Figures of release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Release 1.1
+   * - Setup in func and mbist at SS
+     - no violation
+     - +15.4 ps (shift +2,489 ps)
+     - +25.7 ps
+   * - Hold in func, shift and mbist
+     - no violation, 15 ps of margin asked for
+     - +15.0 ps at FF in every mode, +23.9 ps at TT, +32.6 ps at SS
+     - +15.0, +24.0, +35.6 ps
+   * - Port registers from the mean clock arrival
+     - 50 ps
+     - 44.0 ps at SS, 31.7 ps at TT
+     - 42.3 and 31.3 ps
+   * - Register clock-pin slew at TT
+     - 60 ps
+     - 34.3 ps
+     - 47.0 ps
+   * - SRAM clock-pin slew at TT (our own check)
+     - 60 ps, the register pins' limit
+     - 42.6 to 50.9 ps
+     - 50.1 to 78.8 ps, not held
+   * - SRAM clock arrival from the registers' mean at SS (our own check)
+     - none
+     - -41.5 to +23.5 ps
+     - +20.8 to +49.5 ps
+   * - Data slew, capacitance and fanout
+     - Liberty's limits
+     - 300.0 ps at SS (320), 14.1 fF (23.0), fanout 32 (32)
+     - 293.8 ps, 16.7 fF, 32
+   * - Static IR drop at peak
+     - 2.4% (3% at 1.25 times peak)
+     - 1.55% VDD, 2.08% VSS; BIST part 1.50% and 1.98%
+     - 1.67% and 1.94%; BIST 1.50% and 1.76%
+   * - Power at peak, TT (estimate)
+     - the larger of traffic and BIST
+     - traffic 78.21 mW, BIST 71.20 mW
+     - 78.17 and 71.11 mW
+   * - Idle to full-load cell power
+     - 15%
+     - 1.7% (idle 0.329 mW, sustained 19.206 mW)
+     - 1.6%
+   * - Cells, buffers and ties aside
+     - 96,000 planned
+     - 47,877
+     - 47,877
+   * - Die area
+     - 36,230 to 36,250 um2
+     - 36,242 um2
+     - 36,242 um2
+   * - Models against the block
+     - 10 ps functional, 30 ps scan
+     - 8.6 ps and 14.4 ps at SS
+     - 8.9 and 16.4 ps
+
+Setup is 10.3 ps lower than release 1.1's, on a path in the edit matcher (``u_edit_path.u_matcher.head_code[5]`` to ``suppress_level[2]``) that touches no SRAM; the same flow routed once more (run ``s18``) gave +19.5 ps, so about 4 ps of it is the detailed router's spread. Setup into the SRAMs rose from 44.5 to 99.1 ps at SS. The VSS drop rose by 0.14 points, at a leaf buffer of the core tree at the south edge.
+
+What stays open in release 1.2:
+
+- Nothing trims the SRAM clock arrival: the SRAMs of the top row arrive 34 to 40 ps before their partner registers at SS on the routed block, inside the registers' own spread, at its early end (README, Open items).
+- The detailed router is not repeatable at a fixed thread count, so a rebuild of this commit gives a block that differs in detail (README, Open items).
+- DRC is sampled on 77 of 384 windows. ASAP7 has no LVS deck and no antenna rules. The SRAM views are typical only, so every path, power figure and drop that involves a macro is an estimate.
+
 Release 1.1
 -----------
 
-Release 1.1 is signed off under the release bars. Its hand-off tables, package manifest and pictures all come from one build, run ``rel11`` (run record "Release 1.1: one make signoff from an empty build folder").
+Release 1.1 was signed off under the release bars, and release 1.2 takes its place. Its hand-off tables, package manifest and pictures all come from one build, run ``rel11`` (run record "Release 1.1: one make signoff from an empty build folder").
 
 .. list-table:: Release 1.1
    :header-rows: 1

@@ -501,3 +501,48 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass; record check within 2% of runs/signoff.csv
      - 9,828
      - Release 1.1: one make signoff from an empty build folder
+   * - s18a: the SRAM clock pins left on the core net through the tree step (probe)
+     - clock tree
+     - +31.3
+     - -
+     - +14.6 (FF)
+     - not routed
+     - -
+     - -
+     - Release 1.2: SRAM clock pins as sinks of the tree
+   * - s18: a BUFx4 beside each SRAM clock pin before the tree, signoff --only timing
+     - GDS
+     - +19.5 (sign-off, func and mbist)
+     - 0
+     - +11.9 (sign-off, FF, every mode)
+     - 0 (global route)
+     - not run; detailed route 0 violations (15,122 after the first pass)
+     - 9,785
+     - Release 1.2: SRAM clock pins as sinks of the tree
+   * - s18, second ECO: clock-side hold swaps, make signoff-checks (SIGNOFF PASS)
+     - GDS
+     - +19.5 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - 0 (global route)
+     - routing, DRC and LVS pass; worst data slew 299.1 ps at SS
+     - 9,785
+     - Release 1.2: SRAM clock pins as sinks of the tree
+   * - rel12: commit 8309e2c in a fresh clone from an empty build folder, make signoff (SIGNOFF PASS)
+     - GDS
+     - +15.4 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - 0 (global route)
+     - routing, DRC and LVS pass; detailed route 0 violations (14,947 after the first pass, 24 min 51 s); worst data slew 300.0 ps at SS
+     - 9,785
+     - Release 1.2: SRAM clock pins as sinks of the tree
+   * - rel12, release bars: signoff --release on the same build (SIGNOFF PASS, 29 checks)
+     - sign-off
+     - +15.4 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing, DRC and LVS pass; record check against runs/signoff.csv
+     - 9,785
+     - Release 1.2: SRAM clock pins as sinks of the tree
