@@ -20,7 +20,7 @@ The RTL was frozen at commit 99a4a5e. It has changed twice since. The first chan
 |---|---|---|---|---|---|
 | Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | sign-off bench and goals | `rel12` | 8309e2c |
 | Bench runs on RTL | all pass | 17 of 17 items | sign-off bench | `rel12` | 8309e2c |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an E`rel12` | 8309e2c |OR response) never reaches an output under legal inputs | sign-off mutants | `rel12` | 8309e2c |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | sign-off mutants | `rel12` | 8309e2c |
 | Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | sign-off coverage | `rel12` | 8309e2c |
 | Bench runs on the synthesized and final netlists, MBIST on every macro through TAP and AHB-Lite, and a fault flagged in each | all pass | 24 of 24; BIST on the final netlist is `final/test=mbist` (all 11 pass, read through TAP and AHB-Lite) and `final/test=mbist_fail` (each macro in turn gets a stuck read bit and is flagged alone) | sign-off gatesim | `rel12` | 8309e2c |
 | Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | `rel12` | 8309e2c |
