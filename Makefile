@@ -53,7 +53,7 @@ ORFS := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE)"
 ORFS_LATE := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE_LATE)"
 
 .PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function \
-	fourstate copy-limit scan-shift cell-mix clock-tree tree-judge idle-ratio power-peak ir-map grid-tracks views \
+	fourstate copy-limit scan-shift cell-mix spare-check spare-check-placed spare-fault clock-tree tree-judge spare-map idle-ratio power-peak ir-map grid-tracks views \
 	check-views ci signoff signoff-checks clean picture notes package check-package package-fault release FORCE
 all: final
 
@@ -78,7 +78,7 @@ endef
 
 $(eval $(call stamp,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*) flow/synth.tcl flow/config.mk))
 $(eval $(call stamp,floorplan,flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
-$(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/checks.tcl flow/layer_rc.tcl))
+$(eval $(call stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.json flow/clock_port.tcl flow/checks.tcl flow/layer_rc.tcl))
 $(eval $(call stamp,place,flow/supplies.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
 $(eval $(call stamp,route,flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_reach.tcl,route threads $(ROUTE_THREADS)))
@@ -193,6 +193,25 @@ tree-judge:
 	done; \
 	exit $$status
 
+# Spare cells: every register within the plan's reach of a complete group, inputs tied, outputs unread,
+# places as inserted, and their leakage at SS and TT. The group table feeds the integration notes.
+spare-check: $(RESULTS)/6_final.odb
+	mkdir -p build/spares
+	openroad -python -exit -no_splash scripts/spare_check.py --odb $(RESULTS)/6_final.odb \
+		--inserted $(RESULTS)/3_3_place_gp.odb --json build/spares/groups.json
+	for corner in SS TT; do \
+		CORNER=$$corner ODB=$(RESULTS)/6_final.odb OUT=build/spares/leakage_$$corner.json \
+			openroad -exit -no_splash scripts/spare_leakage.tcl || exit 1; \
+	done
+
+# The same check on the detailed placement, and on two bad copies of it that it must fail.
+spare-check-placed: $(RESULTS)/3_place.odb
+	openroad -python -exit -no_splash scripts/spare_check.py --odb $(RESULTS)/3_place.odb \
+		--inserted $(RESULTS)/3_3_place_gp.odb
+
+spare-fault: $(RESULTS)/3_place.odb
+	ODB=$(RESULTS)/3_place.odb scripts/spare_fault.sh
+
 cell-mix: $(RESULTS)/6_final.odb
 	openroad -python -exit -no_splash scripts/cell_mix.py --odb $(RESULTS)/6_final.odb
 
@@ -239,7 +258,7 @@ check-views: $(VIEWS)/jihlava_psr.lef
 ci:
 	python3 model/selftest.py
 	$(MAKE) function fourstate copy-limit
-	$(MAKE) check-floorplan early
+	$(MAKE) check-floorplan spare-check-placed spare-fault early
 
 # SIGN-OFF
 # Every check runs, whatever an earlier one gave, and the target fails if any of them failed.
@@ -253,6 +272,8 @@ signoff-checks: final
 	signoff run signoff/jihlava_psr.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) cell-mix || status=1; \
+	$(MAKE) spare-check || status=1; \
+	$(MAKE) spare-fault || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) grid-tracks || status=1; \
@@ -273,7 +294,7 @@ release: final
 
 notes: $(VIEWS)/jihlava_psr.lef
 	@test -n "$(RUN)" || { echo "error: give RUN, the run that built the block"; exit 1; }
-	$(MAKE) grid-tracks ir-map
+	$(MAKE) grid-tracks ir-map spare-map
 	python3 scripts/integration_notes.py --views $(VIEWS) --run $(RUN) --commit $(BUILT) --out doc/generated
 	python3 scripts/power_notes.py --run $(RUN) --commit $(BUILT) --out doc/generated
 
@@ -290,6 +311,10 @@ clean:
 	rm -rf build/flow build/stamps
 
 # PICTURES
+# The spare map is handed off with the notes, so it is drawn from the routed block with them.
+spare-map: $(RESULTS)/6_final.odb
+	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/6_final.odb runs/spare-map.png --spares
+
 # The routed picture is the final report's routing view, scaled down.
 picture: $(RESULTS)/6_final.odb
 	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png

@@ -457,6 +457,72 @@ Chains stitched by location alone join flops from branches of the clock tree up 
    * - Lockup latches
      - 2
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a functional fix after tape-out can be made in metal alone. The RTL stays as frozen, and the spares come from the flow: a step after global placement inserts them in groups, and every later stage keeps them where that step put them.
+
+Every group holds the same 20 cells. The gates are RVT, like most of the logic, and the flop is LVT, like the design's registers, since a Vt change is not a metal change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in an ECO
+   * - ``INVx1``
+     - 2
+     - inversions, the select of a mux
+   * - ``BUFx2``
+     - 1
+     - a long or heavily loaded new net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-level logic, either polarity
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - an enable on a register's input or its clock gate's enable
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - three-input terms
+   * - ``AND4x1``
+     - 2
+     - wide decodes, such as a counter at its top (two levels of ``AND4x1`` take 16 bits)
+   * - ``OR4x1``
+     - 1
+     - wide ORs
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - sums of products
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one ``INVx1``
+   * - ``XOR2x1``
+     - 1
+     - a compare or a parity
+   * - ``DFFHQNx1`` (LVT)
+     - 1
+     - one added register
+   * - ``TIELOx1`` (LVT)
+     - 1
+     - ties every input of the group low
+
+A group thus takes a change of 10 to 18 gates of two-level logic, an enable or a mux on a register's input, and one added register. A larger change draws on the neighbouring groups. The cells are named ``spare_<group>_<kind>_<n>`` (for example ``spare_g05_and4_1``), and the tie net ``spare_<group>_tie``.
+
+Groups are placed on the standard-cell rows, which the macros and their halos cut, so that every row lies within 30 um (Manhattan) of a group's centre, and every placed register with it:
+
+- a lattice at a 28 um pitch over the core, less its points on a macro or a halo (20 groups),
+- then a group on the farthest point of any row beyond the 30 um, until none is (20 groups, mostly in the channels between macros and along the core's edges),
+- then one more beside the registers of each control unit, on the row point nearest their centroid: the AHB-Lite registers, the core registers and counters, the BIST controller, the TAP, and the root gate's enable flop of the clock island (5 groups).
+
+The lattice and the fill depend on the rows alone, so only the last five groups follow the placement. The 45 groups hold 900 cells of 101 um2, about 1.9% of the design's cells, and add 0.29 points of utilization to the design's 53% (run ``s19``, detailed placement). Each cell takes the free sites nearest its group's centre within three rows of it, around the taps and the fixed clock root, and is fixed there (``FIRM``). The detailed placer then legalizes the design's cells around them.
+
+Gates and ties are ``dont_touch``, so that no repair sizes, buffers or removes them, and the tie nets too, so that no repair buffers them. The flops stay free of ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop. They are on no timing path, and nothing else in the flow edits them. The scan step buffers that lose their loads are removed after the scan reorder, and spare buffers are left.
+
+The spare flop's clock pin is tied low with its data pin, so it is not a sink of any tree. Joined to a leaf, it would be balanced by the tree builder for nothing, add its pin's energy on every core cycle and sit on a leaf of registers it does not serve. In an ECO its clock pin is taken off the tie net and joined to the nearest leaf net of the wanted clock, a leaf buffer's or a local clock gate's output within the reach, and routed in metal. One more pin on a leaf moves that leaf's arrival by about a picosecond, which the ECO's timing run reads. Spare flops stay out of the 32 scan chains, which keep their balance, and a flop used in an ECO stays unscanned, a coverage loss that the ECO must state.
+
+Our own spare check (``make spare-check``) runs in ``make signoff`` on the routed block. It holds every placed register (flops, latches and clock gates) to 30 um of a complete group's centre, every spare input to its own group's tie, every spare output to no load, no spare on a clock net or a port, and every spare to the master, place and orientation that the insertion gave it. ``make spare-fault`` shows it failing on two bad copies of the placed block: one with a lattice group removed, and one with a spare's output joined to a design gate.
+
 Power grid
 ----------
 

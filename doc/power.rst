@@ -22,6 +22,10 @@ For the top level, the power of the three workloads follows. The sign-off figure
 
 .. include:: generated/power_workloads.rst
 
+The 900 spare cells leak as below, from Liberty at each corner without a workload, beside the leakage of the block's standard cells from the same script. Their inputs are tied and their clock pins too, so they draw nothing else. The workload figures above include them.
+
+.. include:: generated/power_spares.rst
+
 The idle-ratio check takes the SRAMs as black boxes, so its cell figures leave out the load of the macro pins, which the sign-off check has from Liberty. The run record "Idle to full-load cell power" reconciles the two methods. In idle the core clock is stopped at the root gate, and what remains is leakage and the ungated ``hclk`` and ``tck`` trees.
 
 The specification's peak is the peak case or BIST, so the grid is designed for the peak run. Where the sustained run draws more in its cells than the traffic of the peak run, the sustained workload would raise the grid's current, and its drop, by that difference against the peak total.

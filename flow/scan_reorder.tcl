@@ -132,12 +132,12 @@ if {$latch_index != [llength $latches]} {
 }
 utl::info FLW 963 "Reordered $total scan flops in $chain_count chains, $moved scan inputs moved"
 
-# Buffers that fed only scan inputs have no load left.
+# Buffers that fed only scan inputs have no load left. Spare buffers are dont_touch and stay.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match scan_* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match scan_* [$inst getName]] || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
     odb::dbInst_destroy $inst

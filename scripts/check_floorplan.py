@@ -68,14 +68,25 @@ def check_outline(block, settings, failures, report):
     if abs(wanted - ASPECT_RATIO) > 0.01 * ASPECT_RATIO:
         failures.append(f"outline: the settings give an aspect ratio of {wanted:.3f}")
 
+    # The plan's 53% is the design's own. Spare cells are counted apart, on top of it.
     used = 0.0
+    spare_area = 0.0
+    spares = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or master.getName().startswith(("FILLER", "DECAP")):
             continue
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if inst.getName().startswith("spare_"):
+            spare_area += area
+            spares += 1
+        else:
+            used += area
     utilization = 100.0 * used / (width * height)
-    report.append(f"utilization {utilization:.1f}% (cells, taps and macros over the core)")
+    with_spares = 100.0 * (used + spare_area) / (width * height)
+    report.append(f"utilization {utilization:.1f}% without spares (cells, taps and macros over the core), "
+                  f"{with_spares:.2f}% with {spares} spare cells of {spare_area:.1f} um2 "
+                  f"(+{with_spares - utilization:.2f} points)")
     if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"outline: utilization {utilization:.1f}%, expected {TARGET_UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -283,6 +284,34 @@ def sram_clocks_table(folder, run, commit):
                       f"late (run {run}, commit {commit})", header, rows)
 
 
+# SPARE MAP
+def spares_table(path, plan_path, run, commit):
+    try:
+        figures = json.loads(read(path))
+        plan = json.loads(read(plan_path))
+        groups = figures["groups"]
+        passed = figures["passed"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise NotesError(f"{path} could not be read ({error})")
+    if not passed:
+        raise NotesError(f"{path} is from a spare check that failed")
+    if not groups:
+        raise NotesError(f"{path} lists no spare group")
+    content = [[f"``{entry['master']}``", entry["kind"], str(entry["count"])] for entry in plan["group"]]
+    content.append([f"``{plan['tie']}``", "tielo", "1"])
+    lines = list_table("Content of every spare group", ["Cell", "Kind in the name", "Count"], content)
+    lines.append("")
+    rows = []
+    for group in groups:
+        x0, y0, x1, y1 = group["box"]
+        rows.append([f"``{group['group']}``", f"{group['x']:.1f}, {group['y']:.1f}",
+                     f"{x0:.1f}, {y0:.1f} to {x1:.1f}, {y1:.1f}", str(group["cells"])])
+    lines += list_table(f"Spare groups, placed, with the centre that the reach counts from (run {run}, commit {commit}, "
+                        f"{figures['cells']} cells, every register within {figures['worst_um']:.1f} um "
+                        f"of a group centre)", ["Group", "Centre (um)", "Cells' box (um)", "Cells"], rows)
+    return lines
+
+
 # INPUT STREAM EXAMPLE
 def stream_budget():
     text = read(INTERFACES)
@@ -354,6 +383,8 @@ def main():
     parser.add_argument("--check-report", type=Path, help="report of make check-views, VIEWS/check/report.txt unless given")
     parser.add_argument("--clock-tree", type=Path, default=ROOT / "build/clock_tree",
                         help="folder of make clock-tree's reports, one a corner")
+    parser.add_argument("--spares", type=Path, default=ROOT / "build/spares/groups.json",
+                        help="group table of make spare-check")
     parser.add_argument("--out", type=Path, default=ROOT / "doc/generated")
     arguments = parser.parse_args()
     views = arguments.views
@@ -374,6 +405,7 @@ def main():
         "integration_sram_clocks.rst": sram_clocks_table(arguments.clock_tree, arguments.run, commit),
         "integration_input_stream.rst": stream_sentence(views, arguments.run),
         "integration_model.rst": model_table(report, arguments.run, commit),
+        "integration_spares.rst": spares_table(arguments.spares, ROOT / "flow/spares.json", arguments.run, commit),
     }
 
     # Nothing is written unless every table was made

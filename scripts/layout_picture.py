@@ -1,4 +1,6 @@
-# Draws the placed block as a PNG: openroad -python -exit scripts/layout_picture.py ODB PNG
+# Draws the placed block as a PNG: openroad -python -exit scripts/layout_picture.py ODB PNG [--spares]
+# With --spares the spare cells are drawn in green with a frame round each group, in place of the straps.
+import re
 import struct
 import sys
 import zlib
@@ -7,6 +9,7 @@ import odb
 
 SCALE = 4  # pixels per um
 
+spare_map = "--spares" in sys.argv[3:]
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
@@ -49,9 +52,31 @@ for x0, y0, x1, y1 in macros:
             edge = row in (int(y0), int(y1) - 1) or column in (int(x0), int(x1) - 1)
             pixels[row][column] = (20, 40, 120) if edge else (70, 110, 200)
 
+# SPARE GROUPS
+groups = {}
+for inst in block.getInsts() if spare_map else []:
+    match = re.match(r"spare_(g\d+)_", inst.getName())
+    if not match:
+        continue
+    box = inst.getBBox()
+    groups.setdefault(match.group(1), []).append(box)
+    for row in range(int(box.yMin() / units * SCALE), min(int(box.yMax() / units * SCALE) + 1, height)):
+        for column in range(int(box.xMin() / units * SCALE), min(int(box.xMax() / units * SCALE) + 1, width)):
+            pixels[row][column] = (20, 170, 40)
+margin = 1.5 * units
+for boxes in groups.values():
+    x0 = max(int((min(box.xMin() for box in boxes) - margin) / units * SCALE), 0)
+    y0 = max(int((min(box.yMin() for box in boxes) - margin) / units * SCALE), 0)
+    x1 = min(int((max(box.xMax() for box in boxes) + margin) / units * SCALE), width - 1)
+    y1 = min(int((max(box.yMax() for box in boxes) + margin) / units * SCALE), height - 1)
+    for column in range(x0, x1 + 1):
+        pixels[y0][column] = pixels[y1][column] = (0, 90, 20)
+    for row in range(y0, y1 + 1):
+        pixels[row][x0] = pixels[row][x1] = (0, 90, 20)
+
 # M9 AND M8 STRAPS
 colours = {"M8": (230, 150, 30), "M9": (200, 40, 40)}
-for net in block.getNets():
+for net in [] if spare_map else block.getNets():
     if not net.isSpecial():
         continue
     for swire in net.getSWires():

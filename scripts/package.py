@@ -17,7 +17,7 @@ MANIFEST = "MANIFEST"
 VIEWS = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v"]
 VIEWS += [f"{DESIGN}_{corner}{kind}" for corner in CORNERS for kind in (".lib", "_early.lib", ".spef")]
 VIEWS += [f"{DESIGN}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
-NOTES = ["doc/integration.rst", "doc/power.rst", "doc/interface.rst", "runs/ir-drop.png"]
+NOTES = ["doc/integration.rst", "doc/power.rst", "doc/interface.rst", "runs/ir-drop.png", "runs/spare-map.png"]
 
 
 class PackageError(Exception):

@@ -18,7 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
 NOTE = ROOT / "doc"
 
-TABLES = ("parts", "workloads", "bumps", "straps", "tracks", "drop")
+TABLES = ("parts", "workloads", "spares", "bumps", "straps", "tracks", "drop")
 LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
 PARTS = {"traffic": "back-to-back traffic", "bist": "BIST on all {macros} macros"}
 SUM_MW = 0.01                          # power groups against their total, as rounded in a log
@@ -336,6 +336,23 @@ def drop_lines(result, largest, picture, run, commit, title):
     return lines
 
 
+# SPARES
+def spares_table(folder, title):
+    rows = []
+    for corner in ("SS", "TT"):
+        path = folder / f"leakage_{corner}.json"
+        try:
+            figures = json.loads(path.read_text())
+            spare, block, cells = figures["spare_leakage_uw"], figures["block_leakage_uw"], figures["spare_cells"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            raise NoteError(f"{path} could not be read ({error}): run make spare-check")
+        if figures["corner"] != corner or cells <= 0 or block <= 0:
+            raise NoteError(f"{path} is not a spare leakage report at {corner}")
+        rows.append([corner, str(cells), f"{spare:.3f}", f"{block:.1f}", f"{100 * spare / block:.2f}%"])
+    header = ["Corner", "Spare cells", "Spare leakage (uW)", "Standard-cell leakage of the block (uW)", "Share"]
+    return list_table(f"Leakage of the unused spare cells, Liberty at each corner, no workload ({title})", header, rows)
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description="Tables of the power note from one build.")
@@ -349,6 +366,7 @@ def main():
     parser.add_argument("--straps", type=Path, default=BUILD / "views/work/straps.tsv")
     parser.add_argument("--tracks", type=Path, default=BUILD / "grid_tracks.json")
     parser.add_argument("--picture", type=Path, default=ROOT / "runs/ir-drop.png")
+    parser.add_argument("--spares", type=Path, default=BUILD / "spares", help="leakage reports of make spare-check")
     parser.add_argument("--tables", nargs="+", choices=TABLES, default=list(TABLES))
     arguments = parser.parse_args()
 
@@ -375,6 +393,8 @@ def main():
             elif name == "workloads":
                 tests = read_idle_figures(arguments.idle_figures, largest["database"])
                 lines = workloads_table(largest, tests, leakage, title)
+            elif name == "spares":
+                lines = spares_table(arguments.spares, title)
             elif name == "bumps":
                 lines = bumps_tables(result, pitch, first, title)
             elif name == "straps":

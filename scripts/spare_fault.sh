@@ -1,0 +1,25 @@
+#!/bin/sh
+# Two bad copies of the placed block, each of which the spare check must fail for its own reason:
+# the lattice group g05, between the index macros and the buffer macros, removed, and one spare's output
+# read by a design gate.
+set -u
+odb=${ODB:?give ODB, the placed database}
+status=0
+
+expect() {
+  reason=$1
+  shift
+  output=$(openroad -python -exit -no_splash scripts/spare_check.py --odb "$odb" "$@" 2>&1)
+  code=$?
+  if [ $code -eq 1 ] && printf '%s\n' "$output" | grep -q "^FAIL .*$reason"; then
+    echo "caught: $* ($(printf '%s\n' "$output" | grep -m1 "^FAIL .*$reason"))"
+  else
+    echo "MISSED: $* gave exit $code without 'FAIL ... $reason'"
+    printf '%s\n' "$output" | tail -5
+    status=1
+  fi
+}
+
+expect "farther than" --remove-group g05
+expect "is read by" --read-output spare_g05_nand2_1
+exit $status
