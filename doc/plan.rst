@@ -432,7 +432,7 @@ Before the tree is built, each of the 204 synthesized gates is also cloned until
 
 The builder files the gates and the SRAM buffers as sinks of one tree on the core net and forks the ungated registers onto a tree of their own, balanced against it; the SRAMs are thus clocked at the depth of the gated registers, and their clock pins are held to the register pins' slew limit by our own clock-tree check. The fakeram views give the SRAM clock pins no clock-tree path, so an SRAM's insertion is what the tree gives at its pin. Long clock wires are otherwise left to the builder, because buffers added below a balanced level delay only the leaves behind them. The scan chains are then reordered along the tree (see Scan). The leaves that hold registers on port paths and arrive more than 25 ps before the mean get one or two ``BUFx2`` in front of their leaf buffer, since port budgets count from the mean clock arrival. Timing repair runs last, on the final tree, with the constraints read again. Every repair keeps 30 ps of setup margin, 15 ps of hold margin and 20% of slew and capacitance margin, since extraction after detailed routing took about 40 ps of setup, 15 ps of hold at FF and 20% of slew from the flow's estimates in the first sign-off run.
 
-The routed block then passes an ECO stage on its own extraction. Clock buffers and gates on the path of the latest port register are swapped to SLVT until it lies within 30 ps of the mean arrival, data cells on setup paths under 10 ps are swapped to SLVT and those on hold paths under 5 ps to RVT, where the other check allows. A hold endpoint that no data swap can mend, such as a scan input driven straight from a register that is RVT already, gets the clock cells of its capture register's clock path in SLVT, nearest the register first, as long as setup keeps its margin, no other hold endpoint falls below it and the earliest port register stays where it was. The buffers on the clock path of the reset synchronizer's first stage and the first stage itself are swapped to SLVT, the input buffer of ``rst_core_n`` and the buffer that drives the root clock gate to RVT, because in shift the tester drives that port as a clocked input into the synchronizer, counted from a register behind the root gate, a path that the flow's func constraints do not time. Hold in shift and mbist at FF and TT is timed in sessions of its own, one mode and corner each, and reported. The swaps keep every footprint and pin, so the routing stays as it is. The extraction runs in an OpenROAD session of its own, since OpenRCX rewrites the wires of the database that it extracts. New cells (delay cells for those hold endpoints, hold buffers in func, a buffer for a clock pin over the slew limit) need a new detailed route of the whole block, which on this block took two hours for its first two passes and then stopped with DRT-1231, so they are off (``ECO_NEW_CELLS = 0``).
+The routed block then passes an ECO stage on its own extraction. Clock buffers and gates on the path of the latest port register are swapped to SLVT until it lies within 30 ps of the mean arrival, up to 60 cells, data cells on setup paths under 10 ps are swapped to SLVT and those on hold paths under the 15 ps margin to RVT, where the other check allows. The lockup latches count as data cells here, because each drives one scan input with nanoseconds of setup slack. A hold endpoint that no data swap can mend, such as a scan input driven straight from a register that is RVT already, gets the clock cells of its capture register's clock path in SLVT, nearest the register first, as long as setup keeps its margin, the worst hold endpoint does not fall and the earliest port register stays where it was. An endpoint that no such swap mends is left as it is, and the next one is tried. The buffers on the clock path of the reset synchronizer's first stage and the first stage itself are swapped to SLVT, the input buffer of ``rst_core_n`` and the buffer that drives the root clock gate to RVT, because in shift the tester drives that port as a clocked input into the synchronizer, counted from a register behind the root gate, a path that the flow's func constraints do not time. Hold in shift and mbist at FF and TT is timed in sessions of its own, one mode and corner each, and reported. The swaps keep every footprint and pin, so the routing stays as it is. The extraction runs in an OpenROAD session of its own, since OpenRCX rewrites the wires of the database that it extracts. New cells (delay cells for those hold endpoints, hold buffers in func, a buffer for a clock pin over the slew limit) need a new detailed route of the whole block, which on this block took two hours for its first two passes and then stopped with DRT-1231, so they are off (``ECO_NEW_CELLS = 0``).
 
 The constraints follow the three modes of the plan. The flow times the functional constraints with ``scan_en`` left as a tester input, so that the shift paths get their hold repair at the functional clock. Port budgets count from the mean clock arrival, and the flow reads the constraints again once the tree is built.
 

@@ -1,7 +1,8 @@
 # HOLD BY THRESHOLD SWAPS
 # Cells on hold paths under the margin are swapped to RVT, the slowest flavour, where setup slack
 # through them allows. The swap keeps footprint and pins, so no wire changes. Clock cells are left
-# alone, and so is a cell whose setup slack would fall under the guard.
+# alone, and so is a cell whose setup slack would fall under the guard. Lockup latches are data cells
+# here: each drives one scan input, which keeps nanoseconds of setup in every mode.
 set hold_guard $::env(ECO_SETUP_MARGIN)
 set swaps 0
 for {set round 0} {$round < 20} {incr round} {
@@ -26,7 +27,7 @@ for {set round 0} {$round < 20} {incr round} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [regexp {^(ICG|DLL|DHL)} $master]} continue
+      if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [regexp {^(ICG|DHL)} $master]} continue
       if {[get_property $pin slack_max] < $hold_guard + 20} continue
       set slower [regsub {_ASAP7_75t_(L|SL)$} $master _ASAP7_75t_R]
       set target [[ord::get_db] findMaster $slower]
@@ -57,10 +58,17 @@ utl::info FLW 985 [format "%d cells swapped to RVT for hold, worst hold slack %.
 # the port target or where it was.
 set clock_swaps 0
 set tried {}
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} break
-  set path_end [lindex $ends 0]
+set given_up {}
+for {set round 0} {$round < 40} {incr round} {
+  # The worst endpoint under the margin that has not been given up
+  set path_end ""
+  foreach candidate [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 -endpoint_path_count 1] {
+    if {[lsearch -exact $given_up [get_full_name [$candidate pin]]] >= 0} continue
+    if {$path_end eq "" || [$candidate slack] < [$path_end slack]} {
+      set path_end $candidate
+    }
+  }
+  if {$path_end eq ""} break
   set end_object [$path_end pin]
   set end_pin [get_full_name $end_object]
   set end_slack [sta::time_sta_ui [$path_end slack]]
@@ -68,9 +76,13 @@ for {set round 0} {$round < 20} {incr round} {
   foreach pin [get_pins -of_objects [get_cells -of_objects $end_object]] {
     if {[get_property $pin lib_pin_name] eq "CLK"} { set capture $pin }
   }
-  if {$capture eq ""} break
+  if {$capture eq ""} {
+    lappend given_up $end_pin
+    continue
+  }
   lassign [earliest_port_register] early_pin early_offset
   set early_floor [expr {min($early_offset, -$port_target)}]
+  set worst_before [eco_worst_slack min]
   set kept 0
   foreach inst [clock_path_buffers $capture] {
     set master [[$inst getMaster] getName]
@@ -83,7 +95,7 @@ for {set round 0} {$round < 20} {incr round} {
     set setup [eco_worst_slack max]
     set hold [eco_worst_slack min]
     lassign [earliest_port_register] early_pin early_offset
-    if {$gained > $end_slack && $setup >= $setup_margin && $hold >= $end_slack && $early_offset >= $early_floor} {
+    if {$gained > $end_slack && $setup >= $setup_margin && $hold >= $worst_before && $early_offset >= $early_floor} {
       utl::info FLW 968 [format "%s to SLVT for hold at %s: %.1f to %.1f ps, worst setup %.1f ps, worst hold %.1f ps" \
         [$inst getName] $end_pin $end_slack $gained $setup $hold]
       incr clock_swaps
@@ -92,7 +104,12 @@ for {set round 0} {$round < 20} {incr round} {
     }
     $inst swapMaster [[ord::get_db] findMaster $master]
   }
-  if {!$kept} break
+
+  # An endpoint that no clock swap mends is left, and the next one is tried.
+  if {!$kept} {
+    utl::info FLW 977 [format "No clock swap mends hold at %s (%.1f ps)" $end_pin $end_slack]
+    lappend given_up $end_pin
+  }
 }
 set hold [eco_worst_slack min]
 utl::info FLW 969 [format "%d clock cells swapped to SLVT for hold, worst hold slack %.1f ps" $clock_swaps $hold]

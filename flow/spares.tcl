@@ -114,7 +114,7 @@ foreach focus [dict get $plan focus] {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 970 "No register matches [dict get $focus pattern] ([dict get $focus unit])"
+    utl::error FLW 932 "No register matches [dict get $focus pattern] ([dict get $focus unit])"
   }
   set centroid_x [expr {$sum_x / $count}]
   set centroid_y [expr {$sum_y / $count}]
@@ -167,13 +167,13 @@ proc free_x {row_number segment want width} {
 
 set tie_master [$db findMaster [dict get $plan tie]]
 if {$tie_master eq "NULL"} {
-  utl::error FLW 971 "No [dict get $plan tie] in the libraries"
+  utl::error FLW 933 "No [dict get $plan tie] in the libraries"
 }
 set cells {}
 foreach entry [dict get $plan group] {
   set master [$db findMaster [dict get $entry master]]
   if {$master eq "NULL"} {
-    utl::error FLW 971 "No [dict get $entry master] in the libraries"
+    utl::error FLW 933 "No [dict get $entry master] in the libraries"
   }
   for {set number 0} {$number < [dict get $entry count]} {incr number} {
     lappend cells [list [dict get $entry kind] $number $master]
@@ -210,7 +210,7 @@ foreach centre $centres {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 972 "No free sites for $kind $number of spare group $group at ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y])"
+      utl::error FLW 934 "No free sites for $kind $number of spare group $group at ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y])"
     }
     lassign $best cost x y orient row_number
     set inst [odb::dbInst_create $block $master "spare_${group}_${kind}_$number"]
@@ -237,7 +237,7 @@ foreach centre $centres {
     incr placed
   }
   lappend kept_nets $tie_net
-  utl::info FLW 973 "Spare group $group ($origin) at ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y])"
+  utl::info FLW 935 "Spare group $group ($origin) at ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y])"
   incr group_number
 }
 # Gates and ties are kept from the resizer, flops are not, since the tree builder stops on a
@@ -249,4 +249,4 @@ foreach inst $kept {
 foreach net $kept_nets {
   $net setDoNotTouch 1
 }
-utl::info FLW 974 "$placed spare cells in $group_number groups, every standard-cell row within [dict get $plan reach_um] um of a group centre"
+utl::info FLW 936 "$placed spare cells in $group_number groups, every standard-cell row within [dict get $plan reach_um] um of a group centre"

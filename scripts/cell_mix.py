@@ -62,6 +62,10 @@ def main():
         for label in ("LVT", "RVT", "SLVT"):
             print(f"{label:5s} {count.get(label, 0):7d} cells ({100 * count.get(label, 0) / total:5.1f}%), "
                   f"{area.get(label, 0.0):9.1f} um2 ({100 * area.get(label, 0.0) / total_area:5.1f}%)")
+        spares = [inst for inst in cells if inst.getName().startswith("spare_")]
+        spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares) / units / units
+        print(f"cells {total} with spares, {total - len(spares)} without; spares {len(spares)} "
+              f"({100 * len(spares) / total:.2f}%), {spare_area:.1f} um2")
         share = count.get("SLVT", 0) / total
         if share > MAX_SLVT_SHARE:
             failures.append(f"SLVT is {100 * share:.1f}% of the cells, above {100 * MAX_SLVT_SHARE:.0f}%")
