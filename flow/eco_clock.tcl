@@ -9,9 +9,19 @@ set block [ord::get_db_block]
 set port_target $::env(ECO_PORT_TARGET)
 
 set core_inputs [get_ports {s_axis_* edit_data* edit_last edit_valid m_axis_tready}]
-set core_outputs [get_ports {s_axis_tready edit_ready m_axis_t*}]
+set core_outputs [get_ports {s_axis_tready edit_ready m_axis_t* scan_out*}]
 set port_pins {}
 foreach pin [get_fanin -to $core_outputs -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend port_pins $pin
+  }
+}
+
+# Sign-off counts the ends of the scan chains as port registers too. The reorder puts each chain's
+# latest flop first, and on run s19 the head of chain 2 sat 50.3 ps after the mean at SS in sign-off,
+# while the stream ports' latest sat at 40.6 ps. The flow's constraints give the scan inputs no
+# budget, so their flops are found through the netlist.
+foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
   if {![get_property $pin is_port]} {
     lappend port_pins $pin
   }
