@@ -9,19 +9,9 @@ set block [ord::get_db_block]
 set port_target $::env(ECO_PORT_TARGET)
 
 set core_inputs [get_ports {s_axis_* edit_data* edit_last edit_valid m_axis_tready}]
-set core_outputs [get_ports {s_axis_tready edit_ready m_axis_t* scan_out*}]
+set core_outputs [get_ports {s_axis_tready edit_ready m_axis_t*}]
 set port_pins {}
 foreach pin [get_fanin -to $core_outputs -startpoints_only -flat] {
-  if {![get_property $pin is_port]} {
-    lappend port_pins $pin
-  }
-}
-
-# Sign-off counts the ends of the scan chains as port registers too. The reorder puts each chain's
-# latest flop first, and on run s19 the head of chain 2 sat 50.3 ps after the mean at SS in sign-off,
-# while the stream ports' latest sat at 40.6 ps. The flow's constraints give the scan inputs no
-# budget, so their flops are found through the netlist.
-foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
   if {![get_property $pin is_port]} {
     lappend port_pins $pin
   }
@@ -40,14 +30,45 @@ foreach pin $port_pins {
   }
 }
 
-# The latest port register at its late arrival at the slow corner.
+# Sign-off counts every register on a port path, so both sides take the endpoints of every data
+# input's paths and the startpoints of every output's, the scan ports' included. The reorder puts each
+# chain's latest flop first, and on run s19 the head of chain 2 sat 50.3 ps after the mean at SS in
+# sign-off, while the stream ports' latest sat at 40.6 ps.
+set data_inputs [get_ports -quiet {s_axis_* edit_* m_axis_tready ahb_* hresetn scan_in* tms tdi}]
+set early_pins {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend early_pins [$path_end pin]
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend early_pins $pin
+  }
+}
+set early_clock_pins {}
+foreach pin $early_pins {
+  if {[get_property $pin is_port]} continue
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+  set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+  if {$clock_pin eq ""} continue
+  set clocks [get_property $clock_pin clocks]
+  if {[lsearch -exact [get_property $clocks full_name] clk_core] < 0} continue
+  dict set early_clock_pins [get_full_name $clock_pin] $clock_pin
+}
+if {[dict size $early_clock_pins] < [dict size $port_clock_pins]} {
+  utl::error FLW 942 "Only [dict size $early_clock_pins] registers on clk_core port paths, against [dict size $port_clock_pins] on the stream ports"
+}
+
+# The latest port register at the slow corner, midway between its early and late arrival, as sign-off
+# counts it. The late arrival alone read 29 ps more than sign-off on the head of chain 2.
 proc latest_port_register {} {
-  global port_clock_pins
+  global early_clock_pins
   set mean [mean_clock_arrival clk_core slow]
   set worst ""
   set worst_offset -1e9
-  dict for {name pin} $port_clock_pins {
-    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  dict for {name pin} $early_clock_pins {
+    set offset [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 - $mean}]
     if {$offset > $worst_offset} {
       set worst $pin
       set worst_offset $offset
@@ -82,7 +103,7 @@ proc clock_path_buffers {pin} {
 set swapped 0
 lassign [latest_port_register] pin offset
 utl::info FLW 995 [format "Latest port register %s at %+.1f ps from the mean" [get_full_name $pin] $offset]
-while {$offset > $port_target && $swapped < 60} {
+while {$offset > $port_target && $swapped < 100} {
   set candidate ""
   foreach inst [clock_path_buffers $pin] {
     set name [[$inst getMaster] getName]
@@ -183,35 +204,9 @@ if {$sync_hold >= $::env(ECO_HOLD_MARGIN)} {
 # Where the reset synchronizer's swaps above speed the island's tree, a register with a clock buffer
 # of its own (flow/clock_reach.tcl) gains the most: the root gate's enable flop, on the path from the
 # stream inputs' wake-up, sat 52 ps before the mean at SS on the ninth pass's route, over sign-off's
-# 50. Sign-off counts every register on a port path, so the early side takes the endpoints of every
-# data input's paths and the startpoints of every output's. A clock cell on such a register's path
-# that drives this register alone goes to RVT, nearest the register first, while the register is
-# more than the target before the mean; shared cells stay, since they move their other registers too.
-set data_inputs [get_ports -quiet {s_axis_* edit_* m_axis_tready ahb_* hresetn scan_in* tms tdi}]
-set early_pins {}
-foreach path_end [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  lappend early_pins [$path_end pin]
-}
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {![get_property $pin is_port]} {
-    lappend early_pins $pin
-  }
-}
-set early_clock_pins {}
-foreach pin $early_pins {
-  if {[get_property $pin is_port]} continue
-  set cell [get_cells -of_objects $pin]
-  if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
-  set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
-  if {$clock_pin eq ""} continue
-  set clocks [get_property $clock_pin clocks]
-  if {[lsearch -exact [get_property $clocks full_name] clk_core] < 0} continue
-  dict set early_clock_pins [get_full_name $clock_pin] $clock_pin
-}
-if {[dict size $early_clock_pins] < [dict size $port_clock_pins]} {
-  utl::error FLW 942 "Only [dict size $early_clock_pins] registers on clk_core port paths, against [dict size $port_clock_pins] on the stream ports"
-}
+# 50. A clock cell on a port register's path that drives this register alone goes to RVT, nearest the
+# register first, while the register is more than the target before the mean. Shared cells stay,
+# since they move their other registers too.
 
 # The early side counts as sign-off does, midway between the early and the late arrival at the slow
 # corner (the late arrival alone put the enable flop 21 ps nearer the mean than sign-off did).
