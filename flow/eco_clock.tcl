@@ -60,15 +60,17 @@ if {[dict size $early_clock_pins] < [dict size $port_clock_pins]} {
   utl::error FLW 942 "Only [dict size $early_clock_pins] registers on clk_core port paths, against [dict size $port_clock_pins] on the stream ports"
 }
 
-# The latest port register at the slow corner, midway between its early and late arrival, as sign-off
-# counts it. The late arrival alone read 29 ps more than sign-off on the head of chain 2.
+# The latest port register at its late arrival at the slow corner. Sign-off counts midway between the
+# early and the late arrival, 29 ps less on the head of chain 2 on run s19, so the target holds with
+# room. The early arrival of this session is the fast corner's, and the midway figure of each register
+# that the early side uses costs minutes a swap.
 proc latest_port_register {} {
   global early_clock_pins
   set mean [mean_clock_arrival clk_core slow]
   set worst ""
   set worst_offset -1e9
   dict for {name pin} $early_clock_pins {
-    set offset [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 - $mean}]
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
     if {$offset > $worst_offset} {
       set worst $pin
       set worst_offset $offset
@@ -103,7 +105,7 @@ proc clock_path_buffers {pin} {
 set swapped 0
 lassign [latest_port_register] pin offset
 utl::info FLW 995 [format "Latest port register %s at %+.1f ps from the mean" [get_full_name $pin] $offset]
-while {$offset > $port_target && $swapped < 100} {
+while {$offset > $port_target && $swapped < 60} {
   set candidate ""
   foreach inst [clock_path_buffers $pin] {
     set name [[$inst getMaster] getName]

@@ -60,8 +60,7 @@ set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 
 # REGISTER ARRIVALS
-# The insertion delay is taken midway between early and late arrival. A port register counts at
-# whichever of the two lies farther from the mean.
+# Every arrival is taken midway between early and late, as sign-off takes it.
 set arrivals {}
 set extremes {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -93,26 +92,26 @@ puts [format "skew: %.1f ps (min to max), %.1f ps (5%% to 95%%)" \
   [expr {[percentile $values 0.95] - [percentile $values 0.05]}]]
 
 # PORT REGISTERS
-set inputs [get_ports {s_axis_* edit_data* edit_last edit_valid m_axis_tready}]
-set outputs [get_ports {s_axis_tready edit_ready m_axis_t*}]
+# Sign-off's set: every register on a data input's paths or an output's, the scan ports' included.
+# The stream ports alone missed the head of scan chain 2 on run s19, 50.3 ps after the mean in sign-off.
+set inputs [get_ports {s_axis_* edit_* m_axis_tready ahb_* hresetn scan_in* tms tdi}]
 set port_cells {}
-foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   if {[get_property $pin is_port]} continue
   dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+foreach path_end [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set pin [$path_end pin]
   if {[get_property $pin is_port]} continue
   dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
+set port_cells [dict filter $port_cells script {cell value} {dict exists $arrivals $cell}]
 set worst 0.0
 set worst_cell ""
 set over 0
 foreach cell [dict keys $port_cells] {
-  if {![dict exists $extremes $cell]} continue
-  lassign [dict get $extremes $cell] early late
-  set offset [expr {$late - $mean}]
+  set offset [expr {[dict get $arrivals $cell] - $mean}]
   if {abs($offset) > abs($worst)} {
     set worst $offset
     set worst_cell $cell
@@ -121,7 +120,7 @@ foreach cell [dict keys $port_cells] {
     incr over
   }
 }
-puts [format "port registers: %d, farthest %+.1f ps from the mean (%s), %d over %.0f ps" \
+puts [format "port registers on clk_core: %d, farthest %+.1f ps from the mean (%s), %d over %.0f ps" \
   [dict size $port_cells] $worst $worst_cell $over $port_limit]
 
 # CLOCK-PIN SLEW
