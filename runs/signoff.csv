@@ -10,16 +10,16 @@ jihlava_psr,bench_steady_end_ns,9209.5
 jihlava_psr,bench_steady_start_ns,7139.5
 jihlava_psr,bench_traffic_end_ns,9400.5
 jihlava_psr,bench_traffic_start_ns,6217.5
-jihlava_psr,cell_area_um2,9785.21
+jihlava_psr,cell_area_um2,9907.74
 jihlava_psr,core_area_um2,35407.4
 jihlava_psr,die_area_um2,36241.7
 jihlava_psr,excepted_endpoints,621
 jihlava_psr,exceptions,18
-jihlava_psr,hold_slack_ns,0.015
+jihlava_psr,hold_slack_ns,0.015002
 jihlava_psr,max_delays_ns,11
 jihlava_psr,period_ns,1
-jihlava_psr,power_mw,78.2092
-jihlava_psr,setup_slack_ns,0.015438
+jihlava_psr,power_mw,78.3051
+jihlava_psr,setup_slack_ns,0.030276
 jihlava_psr,synth_cells,51900
-jihlava_psr,timed_endpoints,77230
-jihlava_psr,wire_length_um,503412
+jihlava_psr,timed_endpoints,77251
+jihlava_psr,wire_length_um,503809
