@@ -432,7 +432,7 @@ Before the tree is built, each of the 204 synthesized gates is also cloned until
 
 The builder files the gates and the SRAM buffers as sinks of one tree on the core net and forks the ungated registers onto a tree of their own, balanced against it; the SRAMs are thus clocked at the depth of the gated registers, and their clock pins are held to the register pins' slew limit by our own clock-tree check. The fakeram views give the SRAM clock pins no clock-tree path, so an SRAM's insertion is what the tree gives at its pin. Long clock wires are otherwise left to the builder, because buffers added below a balanced level delay only the leaves behind them. The scan chains are then reordered along the tree (see Scan). The leaves that hold registers on port paths and arrive more than 25 ps before the mean get one or two ``BUFx2`` in front of their leaf buffer, since port budgets count from the mean clock arrival. Timing repair runs last, on the final tree, with the constraints read again. Every repair keeps 30 ps of setup margin, 15 ps of hold margin and 20% of slew and capacitance margin, since extraction after detailed routing took about 40 ps of setup, 15 ps of hold at FF and 20% of slew from the flow's estimates in the first sign-off run.
 
-The routed block then passes an ECO stage on its own extraction. Clock buffers and gates on the path of the latest port register are swapped to SLVT until it lies within 30 ps of the mean arrival, up to 60 cells, data cells on setup paths under 10 ps are swapped to SLVT and those on hold paths under the 15 ps margin to RVT, where the other check allows. The lockup latches count as data cells here, because each drives one scan input with nanoseconds of setup slack. A hold endpoint that no data swap can mend, such as a scan input driven straight from a register that is RVT already, gets the clock cells of its capture register's clock path in SLVT, nearest the register first, as long as setup keeps its margin, the worst hold endpoint does not fall and the earliest port register stays where it was. An endpoint that no such swap mends is left as it is, and the next one is tried. The buffers on the clock path of the reset synchronizer's first stage and the first stage itself are swapped to SLVT, the input buffer of ``rst_core_n`` and the buffer that drives the root clock gate to RVT, because in shift the tester drives that port as a clocked input into the synchronizer, counted from a register behind the root gate, a path that the flow's func constraints do not time. Hold in shift and mbist at FF and TT is timed in sessions of its own, one mode and corner each, and reported. The swaps keep every footprint and pin, so the routing stays as it is. The extraction runs in an OpenROAD session of its own, since OpenRCX rewrites the wires of the database that it extracts. New cells (delay cells for those hold endpoints, hold buffers in func, a buffer for a clock pin over the slew limit) need a new detailed route of the whole block, which on this block took two hours for its first two passes and then stopped with DRT-1231, so they are off (``ECO_NEW_CELLS = 0``).
+The routed block then passes an ECO stage on its own extraction. Port registers are those that sign-off counts, every register on a data input's paths or an output's, the scan chains' ends included. Clock buffers and gates on the path of the latest port register, by its late arrival at SS, are swapped to SLVT until it lies within 30 ps of the mean arrival, up to 60 cells, data cells on setup paths under 10 ps are swapped to SLVT and those on hold paths under the 15 ps margin to RVT, where the other check allows. The lockup latches count as data cells here, because each drives one scan input with nanoseconds of setup slack. A hold endpoint that no data swap can mend, such as a scan input driven straight from a register that is RVT already, gets the clock cells of its capture register's clock path in SLVT, nearest the register first, as long as setup keeps its margin, the worst hold endpoint does not fall and the earliest port register stays where it was. An endpoint that no such swap mends is left as it is, and the next one is tried. The buffers on the clock path of the reset synchronizer's first stage and the first stage itself are swapped to SLVT, the input buffer of ``rst_core_n`` and the buffer that drives the root clock gate to RVT, because in shift the tester drives that port as a clocked input into the synchronizer, counted from a register behind the root gate, a path that the flow's func constraints do not time. Hold in shift and mbist at FF and TT is timed in sessions of its own, one mode and corner each, and reported. The swaps keep every footprint and pin, so the routing stays as it is. The extraction runs in an OpenROAD session of its own, since OpenRCX rewrites the wires of the database that it extracts. New cells (delay cells for those hold endpoints, hold buffers in func, a buffer for a clock pin over the slew limit) need a new detailed route of the whole block, which on this block took two hours for its first two passes and then stopped with DRT-1231, so they are off (``ECO_NEW_CELLS = 0``).
 
 The constraints follow the three modes of the plan. The flow times the functional constraints with ``scan_en`` left as a tester input, so that the shift paths get their hold repair at the functional clock. Port budgets count from the mean clock arrival, and the flow reads the constraints again once the tree is built.
 
@@ -515,7 +515,7 @@ Groups are placed on the standard-cell rows, which the macros and their halos cu
 - then a group on the farthest point of any row beyond the 30 um, until none is (20 groups, mostly in the channels between macros and along the core's edges),
 - then one more beside the registers of each control unit, on the row point nearest their centroid: the AHB-Lite registers, the core registers and counters, the BIST controller, the TAP, and the root gate's enable flop of the clock island (5 groups).
 
-The lattice and the fill depend on the rows alone, so only the last five groups follow the placement. The 45 groups hold 900 cells of 101 um2, about 1.9% of the design's cells, and add 0.29 points of utilization to the design's 53% (run ``s19``, detailed placement). Each cell takes the free sites nearest its group's centre within three rows of it, around the taps and the fixed clock root, and is fixed there (``FIRM``). The detailed placer then legalizes the design's cells around them.
+The lattice and the fill depend on the rows alone, so only the last five groups follow the placement. The 45 groups hold 900 cells of 101 um2: 1.9% of the 47,877 cells that sign-off counts in the design with buffers and ties aside, and 1.4% of the 64,206 standard cells of the routed block, taps aside (run ``s19``). They add 0.29 points of utilization to the design's 53% at detailed placement. The 53% is the design's own, and the outline was not changed for the spares. Each cell takes the free sites nearest its group's centre within three rows of it, around the taps and the fixed clock root, and is fixed there (``FIRM``). The detailed placer then legalizes the design's cells around them.
 
 Gates and ties are ``dont_touch``, so that no repair sizes, buffers or removes them, and the tie nets too, so that no repair buffers them. The flops stay free of ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop. They are on no timing path, and nothing else in the flow edits them. The scan step buffers that lose their loads are removed after the scan reorder, and spare buffers are left.
 

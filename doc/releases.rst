@@ -3,10 +3,112 @@ Jihlava-PSR releases
 
 A release is a block built by one uninterrupted ``make signoff`` from an empty build folder in a fresh clone, judged by ``signoff run signoff/jihlava_psr.toml --release`` on that build, and handed off as the package that ``make package`` collects from it. Git tags do not travel with the repository, so each release is recorded here by its commits.
 
+Release 1.3
+-----------
+
+Release 1.3 is signed off under the release bars. It adds 900 spare cells in 45 groups, inserted by the flow after global placement, so that a functional fix after tape-out can be made in metal alone (plan, Spare cells). The RTL, the outline and the die-area goal are those of release 1.2. The ECO stage now holds the scan chains' end registers to the mean clock arrival as sign-off does and swaps lockup latches for hold. Its hand-off tables, package manifest and pictures all come from one build, run ``rel13`` (run record "Release 1.3: spare cells").
+
+.. list-table:: Release 1.3
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Block built from
+     - commit f6fb7b2 (RTL, constraints and flow), in a fresh clone with an empty build folder
+   * - Release commit
+     - 318b85c, which adds the notes generated from that build to the same RTL, constraints and flow; the package was collected at this commit
+   * - Build
+     - ``make signoff THREADS=8`` (``ROUTE_THREADS`` 14), 107 min 20 s, exit 0, with CI and a sign-off check of run ``s19e`` beside its first hour
+   * - Sign-off
+     - ``--record``: SIGNOFF PASS, 28 checks; ``--release``: SIGNOFF PASS, 29 checks, the record check among them; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - Our own checks
+     - all pass in the same ``make signoff``: floorplan, cell mix, spare cells and their two bad inputs, clock tree (now over sign-off's set of port registers), views, peak power, scan shift, four-state, copy limit, idle ratio
+   * - Hand-off package
+     - ``make package RUN=rel13 BUILT=f6fb7b2`` at commit 318b85c: 39 files (those of release 1.2, the spare map and the spare tables of the integration and power notes) and a manifest of each file's size and SHA-256, copied to ``runs/release-1.3.manifest``; ``make check-package`` passes on it, and fails on a copy with one pin of the abstract moved (``make package-fault``)
+
+The release's figures against the specification's limits, all from run ``rel13``:
+
+.. list-table:: Figures of release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3
+     - Release 1.2
+   * - Setup in func and mbist at SS
+     - no violation
+     - +30.3 ps (shift +2,495 ps)
+     - +15.4 ps
+   * - Hold in func, shift and mbist
+     - no violation, 15 ps of margin asked for
+     - +15.0 ps at FF in every mode, +17.6 ps at TT, +17.9 ps at SS
+     - +15.0, +23.9, +32.6 ps
+   * - Port registers from the mean clock arrival
+     - 50 ps
+     - 46.3 ps at SS, 32.0 ps at TT, over 749 registers
+     - 44.0 and 31.7 ps
+   * - Register clock-pin slew at TT
+     - 60 ps
+     - 28.4 ps
+     - 34.3 ps
+   * - SRAM clock-pin slew at TT (our own check)
+     - 60 ps, the register pins' limit
+     - 42.4 to 47.2 ps
+     - 42.6 to 50.9 ps
+   * - SRAM clock arrival from the registers' mean at SS (our own check)
+     - none
+     - -40.5 to +23.4 ps
+     - -41.5 to +23.5 ps
+   * - Spare cells (our own check)
+     - every register within 30 um of a complete group
+     - 45 groups, 900 cells; farthest register 28.2 um
+     - none
+   * - Utilization after detailed placement
+     - 53%
+     - 53.0% without the spares, 53.33% with them
+     - 53.0%
+   * - Data slew, capacitance and fanout
+     - Liberty's limits
+     - 292.7 ps at SS (320), 15.9 fF at FF (23.0), fanout 32 (32)
+     - 300.0 ps, 14.1 fF, 32
+   * - Static IR drop at peak
+     - 2.4% (3% at 1.25 times peak)
+     - 1.56% VDD, 1.98% VSS; BIST part 1.50% and 1.91%
+     - 1.55% and 2.08%; BIST 1.50% and 1.98%
+   * - Power at peak, TT (estimate)
+     - the larger of traffic and BIST
+     - traffic 78.31 mW, BIST 71.29 mW
+     - 78.21 and 71.20 mW
+   * - Idle to full-load cell power
+     - 15%
+     - 1.7%
+     - 1.7%
+   * - Cells, buffers and ties aside
+     - 96,000 planned
+     - 47,877 (synthesis); 64,206 standard cells routed without the spares, 65,106 with them
+     - 47,877; 64,036 routed
+   * - Die area
+     - 36,230 to 36,250 um2
+     - 36,242 um2
+     - 36,242 um2
+   * - Models against the block
+     - 10 ps functional, 30 ps scan
+     - 9.0 ps and 13.5 ps at SS
+     - 8.6 and 14.4 ps
+
+The spares lie on no timing path and cost nothing that sign-off shows against release 1.2. Setup is 14.9 ps better, on paths that the rebuilt tree and the ECO's port swaps moved (worst path in the edit matcher, ``u_edit_path.u_matcher.head_depth[3]`` to ``parent_count[52]``), and hold at TT and SS is lower, though over the margin. The spares leak 0.19 uW at TT and 1.97 uW at SS, 0.2% of the standard cells' leakage.
+
+What stays open in release 1.3:
+
+- The spares are unused, so no real change has yet been made from them. The spare check judges their reach, ties, open outputs and places, not whether a change would route in the space around a group.
+- A spare flop used in an ECO stays off the scan chains, and the coverage it loses is not measured.
+- Nothing trims the SRAM clock arrival, and the detailed router is not repeatable at a fixed thread count (README, Open items).
+- DRC is sampled on 77 of 384 windows. ASAP7 has no LVS deck and no antenna rules. The SRAM views are typical only, so every path, power figure and drop that involves a macro is an estimate.
+
 Release 1.2
 -----------
 
-Release 1.2 is signed off under the release bars. It makes every SRAM clock pin a sink of the clock tree from the tree step on, where release 1.1 hung the pins on register leaves after the tree was built, and its ECO swaps a capture register's clock cells where no data cell is left to mend hold. Its hand-off tables, package manifest and pictures all come from one build, run ``rel12`` (run record "Release 1.2: SRAM clock pins as sinks of the tree").
+Release 1.2 was signed off under the release bars, and release 1.3 takes its place. It makes every SRAM clock pin a sink of the clock tree from the tree step on, where release 1.1 hung the pins on register leaves after the tree was built, and its ECO swaps a capture register's clock cells where no data cell is left to mend hold. Its hand-off tables, package manifest and pictures all come from one build, run ``rel12`` (run record "Release 1.2: SRAM clock pins as sinks of the tree").
 
 .. list-table:: Release 1.2
    :header-rows: 1

@@ -546,3 +546,39 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass; record check against runs/signoff.csv
      - 9,785
      - Release 1.2: SRAM clock pins as sinks of the tree
+   * - s19: spares inserted after global placement, in a build folder kept from s18, make signoff
+     - GDS
+     - +26.7 (sign-off, func and mbist)
+     - 0
+     - +14.5 (sign-off, FF, every mode)
+     - 0 (global route)
+     - routing, DRC and LVS pass; detailed route 0 violations (15,037 after the first pass, 22 min 30 s); SIGNOFF FAIL on port registers, 50.3 ps at SS
+     - 9,908 (9,807 without the spares)
+     - Release 1.3: spare cells
+   * - s19e: the ECO stage changed (lockup latches, next hold endpoint, sign-off's port registers) on s19's detailed route, signoff --only clocks,slack
+     - GDS
+     - +33.1 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - port registers 45.8 ps at SS (sign-off clocks pass)
+     - 9,908
+     - Release 1.3: spare cells
+   * - rel13: commit f6fb7b2 in a fresh clone from an empty build folder, make signoff (SIGNOFF PASS)
+     - GDS
+     - +30.3 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - 0 (global route)
+     - routing, DRC and LVS pass; detailed route 0 violations (14,768 after the first pass, 20 min 32 s); worst data slew 292.7 ps at SS
+     - 9,908 (9,807 without the spares)
+     - Release 1.3: spare cells
+   * - rel13, release bars: signoff --release on the same build (SIGNOFF PASS, 29 checks)
+     - sign-off
+     - +30.3 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing, DRC and LVS pass; record check against runs/signoff.csv
+     - 9,908
+     - Release 1.3: spare cells

@@ -1,51 +1,55 @@
 # Jihlava-PSR
 
-Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C). The present release is release 1.2, commit 1e66e7e, signed off under the release bars; the release notes ("Jihlava-PSR releases") record it, release 1.1 and release 1.0.
+Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C). The present release is release 1.3, commit 318b85c, signed off under the release bars; the release notes ("Jihlava-PSR releases") record it and releases 1.2, 1.1 and 1.0.
 
 ![Routed layout](runs/routed.png)
 
-**Release 1.2, SIGNOFF PASS under the release bars.** The present release is commit 1e66e7e, whose RTL, constraints and flow are those of commit 8309e2c. Release 1.2 clocks the 11 SRAMs from the tree itself: each SRAM clock pin has a buffer of its own, which the tree builder balances with the clock gates, where release 1.1 hung the pins on register leaves after the tree was built (run record "Release 1.2: SRAM clock pins as sinks of the tree"). Commit 8309e2c was built by one `make signoff THREADS=8` from an empty build folder in a fresh clone (run `rel12`). Its first step, `signoff run signoff/jihlava_psr.toml --record`, gave **SIGNOFF PASS: 28 checks pass**, with an empty `signoff/pending`, and every one of our own checks in the same `make signoff` passed. `make release` (`signoff run signoff/jihlava_psr.toml --release`) on the same build then gave **SIGNOFF PASS: 29 checks pass**, the record check among them. The hand-off tables of the integration notes and the power note, the drop map and the package manifest were generated from that build. The release notes ("Jihlava-PSR releases") record releases 1.2, 1.1 and 1.0.
+**Release 1.3, SIGNOFF PASS under the release bars.** The present release is commit 318b85c, whose RTL, constraints and flow are those of commit f6fb7b2. Release 1.3 carries 900 spare cells in 45 groups, so that a functional fix after tape-out can be made in metal alone (plan, Spare cells; run record "Release 1.3: spare cells"). Commit f6fb7b2 was built by one `make signoff THREADS=8` from an empty build folder in a fresh clone (run `rel13`). Its first step, `signoff run signoff/jihlava_psr.toml --record`, gave **SIGNOFF PASS: 28 checks pass**, with an empty `signoff/pending`, and every one of our own checks in the same `make signoff` passed, the spare check among them. `make release` (`signoff run signoff/jihlava_psr.toml --release`) on the same build then gave **SIGNOFF PASS: 29 checks pass**, the record check among them. The hand-off tables of the integration notes and the power note, the drop map, the spare map and the package manifest were generated from that build.
 
-- Closed: setup +15.4 ps in func and mbist at SS; hold +15.0 ps at worst in func, shift and mbist at FF (the 15 ps margin asked for), +23.9 ps at TT and +32.6 ps at SS; port registers within 44.0 ps of the mean clock arrival at SS (limit 50); register clock-pin slew at most 34.3 ps at TT (limit 60); SRAM clock-pin slew at most 50.9 ps at TT (held to the same 60 ps by our own check); slew, capacitance and fanout; static IR drop at peak (1.55% VDD, 2.08% VSS against 2.4%); routing, DRC, LVS, the RTL match, equivalence, crossings, the bench on RTL and on both netlists, coverage and mutants, the die area goal; and our own floorplan, SLVT share, clock-tree, views, peak-power (BIST part 1.50% and 1.98%), scan-shift, four-state, copy-limit and idle-ratio checks.
-- The whole `make signoff` took 136 min 18 s, of which 69 min to GDS, with the detailed route at 24 min 51 s on 14 threads. Beside it ran the sign-off and our own checks of run `s18`, the tree judgements and a CI run, so its stages took longer than `rel11`'s (global route 16 min 40 s against 7 min 46 s).
-- A rebuild gives a block that differs in detail, because the detailed router is not repeatable here. Runs `s18` and `rel12` built the same tree and global route from the flow of 8309e2c (`s18` in a build folder kept from `rel11`, whose stages from synthesis on ran again) and differed after the detailed route by 4.1 ps of setup (+19.5 and +15.4 ps) and 3.4 ps of hold at SS; hold at TT and FF, port-register skew, clock-pin slew, drop and power agreed within 0.5 ps, 0.01 points and 0.01 mW. Between `clean12` and `rel11`, the two clean routes of release 1.1, setup differed by 1.5 ps. In a clone with no lock beside it the `lock` check reads not applicable, since there is no lock to compare.
+- Closed: setup +30.3 ps in func and mbist at SS; hold +15.0 ps at worst in func, shift and mbist at FF (the 15 ps margin asked for), +17.6 ps at TT and +17.9 ps at SS; port registers within 46.3 ps of the mean clock arrival at SS (limit 50); register clock-pin slew at most 28.4 ps at TT (limit 60); SRAM clock-pin slew at most 47.2 ps at TT (held to the same 60 ps by our own check); slew, capacitance and fanout; static IR drop at peak (1.56% VDD, 1.98% VSS against 2.4%); routing, DRC, LVS, the RTL match, equivalence, crossings, the bench on RTL and on both netlists, coverage and mutants, the die area goal; and our own floorplan, SLVT share, spare, clock-tree, views, peak-power (BIST part 1.50% and 1.91%), scan-shift, four-state, copy-limit and idle-ratio checks.
+- The spares: 45 groups of 18 RVT gates, one LVT flop and a tie cell, 900 cells of 101.0 um2, fixed where the insertion step put them after global placement, inputs tied low, outputs open, on no scan chain and no clock net. Every placed register lies within 28.2 um of a complete group's centre (the plan's reach is 30 um). The design's utilization after detailed placement is 53.0%, as planned for the outline, and the spares add 0.29 points (53.33%). The routed block holds 64,206 standard cells without the spares and 65,106 with them, taps aside, and the spares leak 0.19 uW at TT and 1.97 uW at SS, 0.2% of the standard cells' leakage.
+- What the spares cost: the spares lie on no timing path, and sign-off shows no loss against release 1.2. Setup is +30.3 ps against +15.4 ps: the tree was rebuilt on the placement that the spares had shifted, the ECO's port swaps moved it from +27.1 ps after extraction to +30.3 ps, and the detailed router spreads by about 4 ps. Hold at TT and SS fell from 23.9 and 32.6 ps to 17.6 and 17.9 ps, still over the 15 ps margin, and the VSS drop fell from 2.08% to 1.98%. The new tree put the scan chains' head registers late, which the ECO stage and our own clock-tree check did not count as port registers before this release (run record).
+- The whole `make signoff` took 107 min 20 s, of which 55 min to GDS, with the detailed route at 20 min 32 s on 14 threads. A CI run and one sign-off check of run `s19e` ran beside its first hour.
+- A rebuild gives a block that differs in detail, because the detailed router is not repeatable here: `s19` and `rel13` built the same tree and global route (the same repair counts and wire length to the micron), and their detailed routes differed (15,037 and 14,768 markers after the first pass). In a clone with no lock beside it the `lock` check reads not applicable, since there is no lock to compare.
 
 ## RTL freeze
 
-The RTL was frozen at commit 99a4a5e. It has changed twice since. The first change, at commit 4b2c9b9, came from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). The second change, at commits 797777a and 7701571, came from the BIST part of our own peak check: in BIST the macros' write data now hold the write value of the current March element, and the comparators' read background that of the element, so both change only between elements (power note, Static IR drop). The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on it, and releases 1.1 and 1.2 are routed from it (run records "Release 1.1: one make signoff from an empty build folder" and "Release 1.2: SRAM clock pins as sinks of the tree"). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 99a4a5e. It has changed twice since. The first change, at commit 4b2c9b9, came from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). The second change, at commits 797777a and 7701571, came from the BIST part of our own peak check: in BIST the macros' write data now hold the write value of the current March element, and the comparators' read background that of the element, so both change only between elements (power note, Static IR drop). The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on it, and releases 1.1, 1.2 and 1.3 are routed from it (run records "Release 1.1: one make signoff from an empty build folder", "Release 1.2: SRAM clock pins as sinks of the tree" and "Release 1.3: spare cells"). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Check in `make signoff` | Run | Commit |
 |---|---|---|---|---|---|
-| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | sign-off bench and goals | `rel12` | 8309e2c |
-| Bench runs on RTL | all pass | 17 of 17 items | sign-off bench | `rel12` | 8309e2c |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | sign-off mutants | `rel12` | 8309e2c |
-| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | sign-off coverage | `rel12` | 8309e2c |
-| Bench runs on the synthesized and final netlists, MBIST on every macro through TAP and AHB-Lite, and a fault flagged in each | all pass | 24 of 24; BIST on the final netlist is `final/test=mbist` (all 11 pass, read through TAP and AHB-Lite) and `final/test=mbist_fail` (each macro in turn gets a stuck read bit and is flagged alone) | sign-off gatesim | `rel12` | 8309e2c |
-| Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | `rel12` | 8309e2c |
-| Scan shift through all 32 chains of the final netlist | every bit | every bit of all 32 chains, 0 mismatches | `make scan-shift` | `rel12` | 8309e2c |
-| Utilization at the outline | 53% | 53.0% placed (cells, taps and macros over the core); 57.9% routed (sign-off figure) | `make check-floorplan`, sign-off size | `rel12` | 8309e2c |
-| Die area (goal at RTL freeze) | 36,230 to 36,250 um2 | 36,242 um2 (232.632 x 155.790 um) | sign-off goals | `rel12` | 8309e2c |
-| Cells, buffers and ties aside | at most 96,000, twice the planned 48,000 | 47,877 in the final block (the figure `synth_cells` reads 51,900 after synthesis) | sign-off size | `rel12` | 8309e2c |
-| SLVT share of cells | at most 35% | 5.8% of cells, 3.9% of cell area | `make cell-mix` | `rel12` | 8309e2c |
-| Setup in func and mbist at SS | no violation | +15.4 ps (shift +2,489 ps) | sign-off slack, runs/worst-paths.rst | `rel12` | 8309e2c |
-| Hold in func, shift and mbist at SS, TT and FF, with a 15 ps margin asked for | no violation | +15.0 ps at FF in every mode (`u_emit.u_merger.record_ring[2][18]` to the scan input of `u_emit.u_merger.record_ring[2][15]`); +23.9 ps at TT, +32.6 ps at SS | sign-off slack, runs/worst-paths.rst | `rel12` | 8309e2c |
-| Port registers within 50 ps of the mean clock arrival | every corner | 44.0 ps at SS, 31.7 ps at TT (sign-off); +32.3 ps at SS by our own check | sign-off clocks, `make clock-tree` | `rel12` | 8309e2c |
-| Clock-pin slew at TT | at most 60 ps | 34.3 ps (sign-off and our own check), 0 of 11,383 pins over | sign-off clocks, `make clock-tree` | `rel12` | 8309e2c |
-| SRAM clock-pin slew at TT (our own check) | at most 60 ps, the register pins' limit | 42.6 to 50.9 ps (`u_mem06` 50.9 ps); 64.0 to 72.6 ps at SS and 31.4 to 39.7 ps at FF, where no limit applies | `make clock-tree` | `rel12` | 8309e2c |
-| SRAM clock arrival against the registers' mean (our own check) | no limit of its own | -41.5 to +23.5 ps at SS, -26.2 to +8.3 ps at FF; against each SRAM's partner registers -39.7 to +18.3 ps at SS | `make clock-tree` | `rel12` | 8309e2c |
-| Clock tree at SS (our own check) | no limit of its own | mean insertion 421.4 ps, skew 79.8 ps (40.4 ps from 5% to 95%) | `make clock-tree` | `rel12` | 8309e2c |
-| Data slew, capacitance and fanout | Liberty's limits | worst slew 300.0 ps at SS (limit 320), capacitance 14.1 fF (limit 23.0), fanout 32 (limit 32) | sign-off electrical | `rel12` | 8309e2c |
-| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 1.55% VDD, 2.08% VSS at peak (sign-off, traffic part); BIST part 1.50% VDD, 1.98% VSS (our own peak check) | sign-off ir, `make power-peak` | `rel12` | 8309e2c |
-| Power at peak (estimate, SRAMs at their stated figures) | the larger of traffic and BIST | traffic 78.21 mW (sign-off power); BIST 71.20 mW | sign-off power, `make power-peak` | `rel12` | 8309e2c |
-| Idle to full-load cell power, TT, from the bench's idle and sustained runs | at most 15% | 1.7% (idle 0.329 mW, sustained 19.206 mW) | `make idle-ratio` | `rel12` | 8309e2c |
-| Copy latency from buffer read to output | 8 cycles | within 8; the check fails on a merger 9 or 10 cycles late and on an age counter too narrow for COPY_LATENCY | `make copy-limit` | `rel12` | 8309e2c |
-| DRC and LVS | no error beyond a stock block's | pass (DRC: 258 rules on 77 of 384 windows, LVS by connectivity) | sign-off drc, lvs | `rel12` | 8309e2c |
-| Hand-off views read back | every view loads, models within 10 ps (functional) and 30 ps (scan) of the block | pass (8.6 ps and 14.4 ps at SS) | `make check-views` | `rel12` | 8309e2c |
-| Hand-off package held to its manifest, views read back as collected | every file as listed, views as above | pass, 36 files; fails on a copy with one pin moved (`make package-fault`) | `make check-package` | `rel12` | package of 1e66e7e |
+| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | sign-off bench and goals | `rel13` | f6fb7b2 |
+| Bench runs on RTL | all pass | 17 of 17 items | sign-off bench | `rel13` | f6fb7b2 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | sign-off mutants | `rel13` | f6fb7b2 |
+| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | sign-off coverage | `rel13` | f6fb7b2 |
+| Bench runs on the synthesized and final netlists, MBIST on every macro through TAP and AHB-Lite, and a fault flagged in each | all pass | 24 of 24; BIST on the final netlist is `final/test=mbist` (all 11 pass, read through TAP and AHB-Lite) and `final/test=mbist_fail` (each macro in turn gets a stuck read bit and is flagged alone) | sign-off gatesim | `rel13` | f6fb7b2 |
+| Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | `rel13` | f6fb7b2 |
+| Scan shift through all 32 chains of the final netlist | every bit | every bit of all 32 chains, 0 mismatches; 91 flops off the chains, 45 of them the spares (46 in release 1.2, none spare) | `make scan-shift` | `rel13` | f6fb7b2 |
+| Utilization at the outline | 53% | 53.0% placed without the spares (cells, taps and macros over the core), 53.33% with them; 58.2% routed with them (sign-off figure) | `make check-floorplan`, sign-off size | `rel13` | f6fb7b2 |
+| Die area (goal at RTL freeze) | 36,230 to 36,250 um2 | 36,242 um2 (232.632 x 155.790 um) | sign-off goals | `rel13` | f6fb7b2 |
+| Cells, buffers and ties aside | at most 96,000, twice the planned 48,000 | 47,877 after synthesis (the figure `synth_cells` reads 51,900); the routed block holds 64,206 standard cells without the spares and 65,106 with them, taps aside (our own count) | sign-off size, `make cell-mix` | `rel13` | f6fb7b2 |
+| Spare cells (our own check) | every placed register within 30 um of a complete group; inputs tied, outputs open, places as inserted, off the chains and trees | 45 groups, 900 cells, 101.0 um2; 12,651 registers (flops, latches and clock gates), the farthest 28.2 um from a group's centre; fails on a copy with group g05 removed (84 registers beyond 30 um) and on one with a spare's output read (`make spare-fault`) | `make spare-check`, `make spare-fault` | `rel13` | f6fb7b2 |
+| SLVT share of cells | at most 35% | 5.7% of cells, 3.8% of cell area | `make cell-mix` | `rel13` | f6fb7b2 |
+| Setup in func and mbist at SS | no violation | +30.3 ps (shift +2,495 ps) | sign-off slack, runs/worst-paths.rst | `rel13` | f6fb7b2 |
+| Hold in func, shift and mbist at SS, TT and FF, with a 15 ps margin asked for | no violation | +15.0 ps at FF in every mode; +17.6 ps at TT, +17.9 ps at SS | sign-off slack, runs/worst-paths.rst | `rel13` | f6fb7b2 |
+| Port registers within 50 ps of the mean clock arrival | every corner | 46.3 ps at SS (`idx0_wdata[33]`, early), 32.0 ps at TT, sign-off and our own check alike, over the same 749 registers | sign-off clocks, `make clock-tree` | `rel13` | f6fb7b2 |
+| Clock-pin slew at TT | at most 60 ps | 28.4 ps (sign-off and our own check), 0 of 11,383 pins over | sign-off clocks, `make clock-tree` | `rel13` | f6fb7b2 |
+| SRAM clock-pin slew at TT (our own check) | at most 60 ps, the register pins' limit | 42.4 to 47.2 ps; 63.8 to 68.9 ps at SS and 31.2 to 35.9 ps at FF, where no limit applies | `make clock-tree` | `rel13` | f6fb7b2 |
+| SRAM clock arrival against the registers' mean (our own check) | no limit of its own | -40.5 to +23.4 ps at SS, -24.1 to +9.0 ps at FF; against each SRAM's partner registers -44.1 to +23.6 ps at SS | `make clock-tree` | `rel13` | f6fb7b2 |
+| Clock tree at SS (our own check) | no limit of its own | mean insertion 423.7 ps, skew 79.7 ps (44.7 ps from 5% to 95%) | `make clock-tree` | `rel13` | f6fb7b2 |
+| Data slew, capacitance and fanout | Liberty's limits | worst slew 292.7 ps at SS (limit 320), capacitance 15.9 fF at FF (limit 23.0), fanout 32 (limit 32) | sign-off electrical | `rel13` | f6fb7b2 |
+| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 1.56% VDD, 1.98% VSS at peak (sign-off, traffic part); BIST part 1.50% and 1.91% (our own peak check) | sign-off ir, `make power-peak` | `rel13` | f6fb7b2 |
+| Power at peak (estimate, SRAMs at their stated figures) | the larger of traffic and BIST | traffic 78.31 mW (sign-off power); BIST 71.29 mW | sign-off power, `make power-peak` | `rel13` | f6fb7b2 |
+| Leakage of the spares (estimate, Liberty) | no limit of its own | 0.19 uW at TT, 1.97 uW at SS, 0.2% of the standard cells' leakage | `make spare-check` | `rel13` | f6fb7b2 |
+| Idle to full-load cell power, TT, from the bench's idle and sustained runs | at most 15% | 1.7% (idle 0.319 mW, sustained 19.298 mW) | `make idle-ratio` | `rel13` | f6fb7b2 |
+| Copy latency from buffer read to output | 8 cycles | within 8; the check fails on a merger 9 or 10 cycles late and on an age counter too narrow for COPY_LATENCY | `make copy-limit` | `rel13` | f6fb7b2 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC: 258 rules on 77 of 384 windows, LVS by connectivity) | sign-off drc, lvs | `rel13` | f6fb7b2 |
+| Hand-off views read back | every view loads, models within 10 ps (functional) and 30 ps (scan) of the block | pass (9.0 ps and 13.5 ps at SS) | `make check-views` | `rel13` | f6fb7b2 |
+| Hand-off package held to its manifest, views read back as collected | every file as listed, views as above | pass, 39 files; fails on a copy with one pin moved (`make package-fault`) | `make check-package` | `rel13` | package of 318b85c |
 
-Every figure comes from run `rel12`, commit 8309e2c built from an empty build folder in a fresh clone and checked by one `make signoff THREADS=8` (run record "Release 1.2: SRAM clock pins as sinks of the tree"). Its sign-off run gave SIGNOFF PASS and wrote `runs/signoff.csv`, and every one of our own checks in it ran on that block. The worst paths of each mode are in `runs/worst-paths.rst`, and the routed picture above is of that block.
+Every figure comes from run `rel13`, commit f6fb7b2 built from an empty build folder in a fresh clone and checked by one `make signoff THREADS=8` (run record "Release 1.3: spare cells"). Its sign-off run gave SIGNOFF PASS and wrote `runs/signoff.csv`, and every one of our own checks in it ran on that block. The worst paths of each mode are in `runs/worst-paths.rst`, the routed picture above is of that block, and `runs/spare-map.png` marks its spare groups.
 
 ## Using it
 
@@ -53,9 +57,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/jihlava_psr.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the copy-limit check, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs `signoff run signoff/jihlava_psr.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the copy-limit check, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check, the spare check on the detailed placement, and the spare check's two bad inputs.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and detailed route on `ROUTE_THREADS` threads, 14 unless set, then the ECO stage), `make final`, `make signoff` (builds to GDS, then runs the whole sign-off and the project's own checks: floorplan, SLVT share, clock tree, scan shift, four-state, copy limit, peak power and the hand-off views, with the idle-ratio check, the longest, beside them), `make views` and `make check-views` (GDS, LEF, Liberty, SPEF, SDC and netlist for the top level, and their read-back), `make clock-tree` (insertion, skew, port registers, register and SRAM clock-pin slew and SRAM clock arrival at SS, TT and FF, written to `build/clock_tree`), `make tree-judge STAGE=cts` or `STAGE=grt` (the same check on the tree step's or the global route's database with the flow's estimates, and the worst slack of the SRAMs' paths), `make power-peak`, `make picture`, `make cases` (regenerates the bench's vectors from the reference model and checks them). For a release: `make release` (sign-off under the release bars, on the built block), `make notes RUN=name BUILT=commit` (the hand-off tables of both notes and the drop map, from the build folder, naming the run and the commit that built it), `make package RUN=name BUILT=commit` (the views and notes in `build/package` with a manifest of each file's size and SHA-256, the run, the building commit and the packaging commit; it refuses notes that differ from the commit), `make check-package` (the package against its manifest, then `make check-views`'s read-back on the package as collected) and `make package-fault` (a copy of the package with one pin of the abstract moved, which the package check must fail). The integration notes (`doc/integration.rst`) and the power note (`doc/power.rst`) are for the top level. Each stage reruns when the content of its inputs changes, so a new checkout over a kept build folder starts where the sources differ. The stages' results depend on their thread counts, `THREADS` (8 unless set) and `ROUTE_THREADS`, which the stamps carry, so another count rebuilds from synthesis. The detailed route at 14 threads peaks at about 28 GB and the idle-ratio check at about 17 GB: a `make signoff` needs a machine of 48 GB.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and detailed route on `ROUTE_THREADS` threads, 14 unless set, then the ECO stage), `make final`, `make signoff` (builds to GDS, then runs the whole sign-off and the project's own checks: floorplan, SLVT share, spare cells and their two bad inputs, clock tree, scan shift, four-state, copy limit, peak power and the hand-off views, with the idle-ratio check, the longest, beside them), `make views` and `make check-views` (GDS, LEF, Liberty, SPEF, SDC and netlist for the top level, and their read-back), `make clock-tree` (insertion, skew, port registers, register and SRAM clock-pin slew and SRAM clock arrival at SS, TT and FF, written to `build/clock_tree`), `make tree-judge STAGE=cts` or `STAGE=grt` (the same check on the tree step's or the global route's database with the flow's estimates, and the worst slack of the SRAMs' paths), `make spare-check` (every placed register within 30 um of a complete spare group, spare inputs tied, outputs open, places as inserted, and the spares' leakage at SS and TT, written to `build/spares`), `make spare-fault` (the spare check on two bad copies of the placed block, which it must fail), `make spare-map` (the routed block with its spare groups marked, `runs/spare-map.png`), `make power-peak`, `make picture`, `make cases` (regenerates the bench's vectors from the reference model and checks them). For a release: `make release` (sign-off under the release bars, on the built block), `make notes RUN=name BUILT=commit` (the hand-off tables of both notes, the drop map and the spare map, from the build folder, naming the run and the commit that built it), `make package RUN=name BUILT=commit` (the views and notes in `build/package` with a manifest of each file's size and SHA-256, the run, the building commit and the packaging commit; it refuses notes that differ from the commit), `make check-package` (the package against its manifest, then `make check-views`'s read-back on the package as collected) and `make package-fault` (a copy of the package with one pin of the abstract moved, which the package check must fail). The integration notes (`doc/integration.rst`) and the power note (`doc/power.rst`) are for the top level. Each stage reruns when the content of its inputs changes, so a new checkout over a kept build folder starts where the sources differ. The stages' results depend on their thread counts, `THREADS` (8 unless set) and `ROUTE_THREADS`, which the stamps carry, so another count rebuilds from synthesis. The detailed route at 14 threads peaks at about 28 GB and the idle-ratio check at about 17 GB: a `make signoff` needs a machine of 48 GB.
 
 ## Tools
 
@@ -73,22 +77,25 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 | `model/` | the reference model, the vector generator and its self-test |
 | `tests/cases/` | generated vectors, one folder per bench run |
 | `constraints/` | SDC for the modes func, shift and mbist |
-| `flow/` | synthesis, floorplan, power grid, placement, clock, ECO, finishing and view scripts |
-| `scripts/` | the project's own checks (floorplan, SLVT share, clock tree, scan shift, four-state, copy limit, idle ratio, peak power, views), the pictures and the worst-path excerpts |
+| `flow/` | synthesis, floorplan, power grid, placement, spare cells (`flow/spares.json` is the spare plan), clock, ECO, finishing and view scripts |
+| `scripts/` | the project's own checks (floorplan, SLVT share, spare cells, clock tree, scan shift, four-state, copy limit, idle ratio, peak power, views), the pictures and the worst-path excerpts |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification, the design review, the power note, the integration notes and the release notes; `doc/generated/` holds the notes' tables, written by `make notes` |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Open items
 
-`signoff/pending` is empty: the sign-off runs of `rel12`, with and without the release bars, passed every check. What the requirements and our own checks still leave open, and what no check judges:
+`signoff/pending` is empty: the sign-off runs of `rel13`, with and without the release bars, passed every check. What the requirements and our own checks still leave open, and what no check judges:
 
-- The detailed router is not repeatable at a fixed thread count here: from the same global route, the seventh pass's track assignment and passes differed from the sixth pass's, and its slack by up to 5 ps. A rebuild therefore gives a block that differs in detail from the one recorded. Runs `main10`, `clean12` and `rel11` built the same tree and global route, but their detailed routes differed (15,091, 15,234 and 15,479 violations after the first pass, 21 min 50 s, 25 min and 18 min 37 s), and so did their final figures: between the two clean builds of release 1.1, `clean12` and `rel11`, by 1.5 ps of setup and 0.4 ps of hold at TT and SS; between `main10`'s ECO and `clean12`, by up to 3.9 ps of hold at SS. Release 1.2's `s18` and `rel12` did the same (15,122 and 14,947 violations after the first pass) and differed by 4.1 ps of setup (Status above).
-- Hold buffers after routing (`ECO_NEW_CELLS = 1`) stay off: the whole-block detailed route that they need stopped with DRT-1231 on the third, fourth, fifth and ninth passes' blocks, and in run `eco10` ended with 35 violations and hold at -4.6 ps. The ECO repairs hold by threshold swaps only, and the route stage gives each data input 10 ps more than the flow's margin in its hold repair, so that the swaps are enough. Where no data cell is left to swap, as on a scan input driven straight from an RVT register, the ECO swaps the clock cells of the capture register's path to SLVT: on `s18` and `rel12` three such swaps took the scan input of `u_emit.u_merger.u_skid.ring_data[1][221]` from 11.9 and 12.2 ps to 15.6 and 15.9 ps. The route stage's hold repair judges global-route estimates and left that endpoint unbuffered.
+- The detailed router is not repeatable at a fixed thread count here: from the same global route, the seventh pass's track assignment and passes differed from the sixth pass's, and its slack by up to 5 ps. A rebuild therefore gives a block that differs in detail from the one recorded. Runs `main10`, `clean12` and `rel11` built the same tree and global route, but their detailed routes differed (15,091, 15,234 and 15,479 violations after the first pass, 21 min 50 s, 25 min and 18 min 37 s), and so did their final figures: between the two clean builds of release 1.1, `clean12` and `rel11`, by 1.5 ps of setup and 0.4 ps of hold at TT and SS; between `main10`'s ECO and `clean12`, by up to 3.9 ps of hold at SS. Release 1.2's `s18` and `rel12` did the same (15,122 and 14,947 violations after the first pass) and differed by 4.1 ps of setup, and so did release 1.3's `s19` and `rel13` (15,037 and 14,768).
+- Hold buffers after routing (`ECO_NEW_CELLS = 1`) stay off: the whole-block detailed route that they need stopped with DRT-1231 on the third, fourth, fifth and ninth passes' blocks, and in run `eco10` ended with 35 violations and hold at -4.6 ps. The ECO repairs hold by threshold swaps only, and the route stage gives each data input 10 ps more than the flow's margin in its hold repair, so that the swaps are enough. Where no data cell is left to swap, as on a scan input driven straight from an RVT register, the ECO swaps the clock cells of the capture register's path to SLVT: on `s18` and `rel12` three such swaps took the scan input of `u_emit.u_merger.u_skid.ring_data[1][221]` from 11.9 and 12.2 ps to 15.6 and 15.9 ps. The route stage's hold repair judges global-route estimates and left that endpoint unbuffered. Since release 1.3 the lockup latches are swapped like data cells, and an endpoint that no clock swap mends is passed over for the next: on `s19` a lockup latch's scan input sat at 14.5 ps and blocked the clock-side swaps for the endpoint behind it.
 - The ECO's slew step swaps a driver to a faster flavour where a routed net reads over 300 ps; it cannot mend a net whose driver is SLVT already, and says so in its log. The route stage's repair still judges slew on estimated wires.
-- The SRAM clock pins are sinks of the tree, each behind a `BUFx4` of its own, and are held to 60 ps at TT by our own clock-tree check (42.6 to 50.9 ps on `rel12`). Nothing trims their arrival: the builder balances their buffers with the clock gates, and on the routed block the SRAMs of the top row (`u_mem00` to `u_mem03`, `u_mem10`) arrive 34 to 40 ps before their partner registers at SS (26 to 30 ps at TT), against 9 to 18 ps on the tree step's estimates. That lies inside the registers' own spread (377.4 to 457.2 ps at SS), at its early end, and costs setup into those SRAMs, which still keep 99.1 ps at SS (44.5 ps on `rel11`). The fakeram views give the SRAM clock pins no clock-tree path, so the figures are at the pins.
+- The SRAM clock pins are sinks of the tree, each behind a `BUFx4` of its own, and are held to 60 ps at TT by our own clock-tree check (42.4 to 47.2 ps on `rel13`). Nothing trims their arrival: the builder balances their buffers with the clock gates, and on the routed block the SRAMs of the top row (`u_mem00` to `u_mem03`, `u_mem10`) arrive 30 to 44 ps before their partner registers at SS. That lies inside the registers' own spread (377.1 to 456.8 ps at SS), at its early end, and costs setup into those SRAMs, which still keep 94.0 ps at SS (44.5 ps on `rel11`). The fakeram views give the SRAM clock pins no clock-tree path, so the figures are at the pins.
 - The clock-reach step keeps one rule: a register clock pin 40 um or more from its leaf driver with over 70 ps at SS on placement estimates gets a buffer of its own. It takes the root gate's enable flop alone, 81.7 um from its leaf driver in the clock island, at 70.1 ps at SS, just over the figure. Its other rule, for registers on a leaf that also drove an SRAM clock pin, went with the late-joined SRAMs.
 - The tree judgement at global route (`make tree-judge STAGE=grt`) estimates parasitics from the saved guides, which read the short clock leaves nearly without wire (register clock-pin slew 25.7 ps at SS, against 70.1 ps at the tree step and 42.1 ps routed) and hold at FF near -30 ps, where the route stage's own repair worked to its 15 ps margin. It compares trees; it judges no limit.
+- The spares are unused: no ECO has drawn on them yet, so their content is judged by the plan's reasoning alone. The spare check measures the reach from each register to a group's centre and the ties, open outputs and places of the spares; it does not judge whether the wires of a real change would route in the space around a group. A spare flop used in an ECO stays off the scan chains, and the coverage it would lose is not measured.
+- The ECO's late port-register swaps rank by the late arrival at SS, because the ECO session loads both corners and its early arrival is the fast corner's; sign-off counts midway between early and late. On `rel13` the late side stopped at its cap of 60 swaps with the latest register at +51.9 ps by the late arrival, which sign-off and our own check read at under 46.3 ps. The early side is the bound on `rel13`: `idx0_wdata[33]` at -46.3 ps, with no private clock cell left to slow.
+- Some flow messages share a number across scripts (FLW-0960 to FLW-0964 in the scan reorder and the ECO's slew and mode-hold steps); they are told apart by their text.
 - One mutant survives (the bars allow it): AHB address bit 9 held during an ERROR response, which never reaches an output under legal inputs.
 - The four-state check cannot show a clock gate that is closed during reset, because Icarus treats a clock that moves through X as an edge. Sign-off's gatesim runs the bench on the final netlist from three random starts and from all ones, which exercises that case without proving it.
 - The generated tables rest on the build folder that `make notes` reads. The power note's generator holds the sign-off runs to the named commit through the sources that sign-off records (RTL, testbench, constraints, design file), not through the flow scripts, and the strap and track tables come from the abstract's strap list and the floorplan database, which carry no digest of the routed block. The package holds the views to the checkout through the stage stamps. The sentences around the tables are written by hand.
