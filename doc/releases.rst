@@ -96,7 +96,7 @@ The release's figures against the specification's limits, all from run ``rel13``
      - 9.0 ps and 13.5 ps at SS
      - 8.6 and 14.4 ps
 
-The spares lie on no timing path and cost nothing that sign-off shows against release 1.2. Setup is 14.9 ps better, on paths that the rebuilt tree and the ECO's port swaps moved (worst path in the edit matcher, ``u_edit_path.u_matcher.head_depth[3]`` to ``parent_count[52]``), and hold at TT and SS is lower, though over the margin. The spares leak 0.19 uW at TT and 1.97 uW at SS, 0.2% of the standard cells' leakage.
+The spares lie on no timing path, and every limit holds. Setup is 14.9 ps better, on paths that the rebuilt tree and the ECO's port swaps moved (worst path in the edit matcher, ``u_edit_path.u_matcher.head_depth[3]`` to ``parent_count[52]``), hold at TT and SS is lower, though over the margin, and the worst port register moved from 44.0 to 46.3 ps at SS. The spares leak 0.19 uW at TT and 1.97 uW at SS, 0.2% of the standard cells' leakage.
 
 What stays open in release 1.3:
 

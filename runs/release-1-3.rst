@@ -172,7 +172,7 @@ Every one of our own checks passed in the same ``make signoff``: the floorplan c
 What the spares cost
 --------------------
 
-The spares lie on no timing path, so what they cost comes through the placement. They shifted the detailed placement by 0.1% of wire length, and the tree rebuilt on it came out differently, with the scan chains' heads late; once the ECO counted those, sign-off read nothing against release 1.2.
+The spares lie on no timing path, so what they cost comes through the placement. They shifted the detailed placement by 0.1% of wire length, and the tree rebuilt on it came out differently, with the scan chains' heads late. Once the ECO counted those, every limit held again; against release 1.2, setup gained and hold at TT and SS and the port registers' margin shrank.
 
 .. list-table:: Release 1.2 against release 1.3, sign-off and our own checks
    :header-rows: 1

@@ -8,7 +8,7 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 - Closed: setup +30.3 ps in func and mbist at SS; hold +15.0 ps at worst in func, shift and mbist at FF (the 15 ps margin asked for), +17.6 ps at TT and +17.9 ps at SS; port registers within 46.3 ps of the mean clock arrival at SS (limit 50); register clock-pin slew at most 28.4 ps at TT (limit 60); SRAM clock-pin slew at most 47.2 ps at TT (held to the same 60 ps by our own check); slew, capacitance and fanout; static IR drop at peak (1.56% VDD, 1.98% VSS against 2.4%); routing, DRC, LVS, the RTL match, equivalence, crossings, the bench on RTL and on both netlists, coverage and mutants, the die area goal; and our own floorplan, SLVT share, spare, clock-tree, views, peak-power (BIST part 1.50% and 1.91%), scan-shift, four-state, copy-limit and idle-ratio checks.
 - The spares: 45 groups of 18 RVT gates, one LVT flop and a tie cell, 900 cells of 101.0 um2, fixed where the insertion step put them after global placement, inputs tied low, outputs open, on no scan chain and no clock net. Every placed register lies within 28.2 um of a complete group's centre (the plan's reach is 30 um). The design's utilization after detailed placement is 53.0%, as planned for the outline, and the spares add 0.29 points (53.33%). The routed block holds 64,206 standard cells without the spares and 65,106 with them, taps aside, and the spares leak 0.19 uW at TT and 1.97 uW at SS, 0.2% of the standard cells' leakage.
-- What the spares cost: the spares lie on no timing path, and sign-off shows no loss against release 1.2. Setup is +30.3 ps against +15.4 ps: the tree was rebuilt on the placement that the spares had shifted, the ECO's port swaps moved it from +27.1 ps after extraction to +30.3 ps, and the detailed router spreads by about 4 ps. Hold at TT and SS fell from 23.9 and 32.6 ps to 17.6 and 17.9 ps, still over the 15 ps margin, and the VSS drop fell from 2.08% to 1.98%. The new tree put the scan chains' head registers late, which the ECO stage and our own clock-tree check did not count as port registers before this release (run record).
+- What the spares cost: the spares lie on no timing path, and every limit still holds. Setup is +30.3 ps against +15.4 ps: the tree was rebuilt on the placement that the spares had shifted, the ECO's port swaps moved it from +27.1 ps after extraction to +30.3 ps, and the detailed router spreads by about 4 ps. Hold at TT and SS fell from 23.9 and 32.6 ps to 17.6 and 17.9 ps, still over the 15 ps margin, the worst port register moved from 44.0 to 46.3 ps at SS, still under 50, and the VSS drop fell from 2.08% to 1.98%. The new tree put the scan chains' head registers late, which the ECO stage and our own clock-tree check did not count as port registers before this release (run record).
 - The whole `make signoff` took 107 min 20 s, of which 55 min to GDS, with the detailed route at 20 min 32 s on 14 threads. A CI run and one sign-off check of run `s19e` ran beside its first hour.
 - A rebuild gives a block that differs in detail, because the detailed router is not repeatable here: `s19` and `rel13` built the same tree and global route (the same repair counts and wire length to the micron), and their detailed routes differed (15,037 and 14,768 markers after the first pass). In a clone with no lock beside it the `lock` check reads not applicable, since there is no lock to compare.
 
