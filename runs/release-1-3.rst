@@ -100,6 +100,9 @@ The global route, judged
    * - Overflow, wire length
      - none, 621,728 um
      - none, 622,502 um
+   * - Routing resource used on M2, M3, M4 (M5 to M7)
+     - 41.1%, 36.2%, 35.1% (15.7%, 25.9%, 3.0%)
+     - 41.2%, 36.6%, 35.2% (15.5%, 25.8%, 2.9%)
 
 These estimates read the clock leaves nearly without wire, so they compare the two trees and judge no limit (run record "Release 1.2: SRAM clock pins as sinks of the tree"). With no overflow and setup ahead of ``s18``'s, ``s19`` went on to the detailed route: 15,037 markers after the first pass, 0 at the end, in 22 min 30 s at 14 threads, peak 28.6 GB.
 
