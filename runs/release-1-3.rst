@@ -151,7 +151,7 @@ Our own clock-tree check now takes sign-off's set of port registers too, midway 
 The release build
 -----------------
 
-Two earlier starts under the same name, from commits 7019d03 and 5a142ac, were stopped in placement and in the tree step, when the tests above on ``s19``'s route showed their ECO wanting; each start cloned afresh and emptied the build folder. Commit f6fb7b2 was then built in a fresh clone with an empty build folder by one ``make signoff THREADS=8`` (run ``rel13``), not stopped. Its tree and global route were ``s19``'s to the last figure (the same 1,063 gate copies, 192 setup and 190 hold endpoints in the route stage's repair, 622,502 um of wire), and its detailed route differed: 14,768 markers after the first pass, 0 at the end, in 20 min 32 s at 14 threads, peak 28.4 GB. The ECO stage:
+Three earlier starts under the same name were stopped before their ECO stage, when the tests above on ``s19``'s route showed their ECO wanting: from commit 8ac0429 (the hold changes alone) at the global route, and from 7019d03 and 5a142ac within their first ten minutes. Each start cloned afresh and emptied the build folder. Commit f6fb7b2 was then built in a fresh clone with an empty build folder by one ``make signoff THREADS=8`` (run ``rel13``), not stopped. Its tree and global route were ``s19``'s to the last figure (the same 1,063 gate copies, 192 setup and 190 hold endpoints in the route stage's repair, 622,502 um of wire), and its detailed route differed: 14,768 markers after the first pass, 0 at the end, in 20 min 32 s at 14 threads, peak 28.4 GB. The ECO stage:
 
 .. code-block:: text
 
