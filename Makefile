@@ -52,8 +52,9 @@ ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE)"
 ORFS_LATE := $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE_LATE)"
 
-.PHONY: all synth floorplan place-global place cts route final check-floorplan early cases function \
-	fourstate copy-limit scan-shift cell-mix spare-check spare-check-placed spare-fault clock-tree tree-judge spare-map idle-ratio power-peak ir-map grid-tracks views \
+.PHONY: all synth floorplan place-global place cts route final eco eco-sources check-floorplan early cases function \
+	function-eco saturation saturation-rtl saturation-fault gds-layers gds-layers-fault signoff-base \
+	fourstate copy-limit scan-shift cell-mix spare-check spare-check-placed spare-fault spare-fault-eco clock-tree tree-judge spare-map idle-ratio power-peak ir-map grid-tracks views \
 	check-views ci signoff signoff-checks clean picture notes package check-package package-fault release FORCE
 all: final
 
@@ -84,6 +85,9 @@ $(eval $(call stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/
 $(eval $(call stamp,route,flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_reach.tcl,route threads $(ROUTE_THREADS)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/eco_slew.tcl flow/layer_rc.tcl,$(ECO_SETTINGS)))
 $(eval $(call stamp,final,flow/final.tcl))
+$(eval $(call stamp,eco-sources,$(wildcard rtl/*.sv) $(wildcard eco/*.patch) design.json scripts/eco_sources.sh))
+$(eval $(call stamp,eco-synth,$(wildcard rtl/*.sv) $(wildcard eco/*.patch) $(wildcard constraints/*) flow/synth.tcl flow/config.mk))
+$(eval $(call stamp,eco-route,eco/saturation_patch.py eco/saturation_route.py eco/saturation_splice.py))
 
 # STAGES
 # Each stage is cleaned before it runs, because the flow does not track its hook scripts. The flow's
@@ -132,6 +136,37 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	$(ORFS_LATE) clean_finish
 	$(ORFS_LATE) do-finish do-gds
 
+# ECO: RELEASE 1.4
+# Release 1.3's block is built above from rtl/ as it was, and stays buildable. Release 1.4 is that
+# routed block changed in metal alone by the scripts in eco/, on the spare cells: the RTL change is a
+# patch in eco/ that is applied to a copy (build/eco/src), whose synthesis the changed block is
+# proved against. Only the changed nets are routed, in a scratch block where every other net is an
+# obstacle, and their wires are copied into the routed database, which the flow then finishes again.
+ECO_RESULTS := build/flow/results/asap7/jihlava_psr/eco
+ORFS_ECO := $(ORFS_LATE) FLOW_VARIANT=eco
+
+eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth.odb
+eco-sources: build/eco/design.json
+
+build/eco/design.json: $(STAMPS)/eco-sources.sha256
+	scripts/eco_sources.sh build/eco
+
+$(ECO_RESULTS)/1_synth.odb: build/eco/design.json $(STAMPS)/eco-synth.sha256
+	$(ORFS) FLOW_VARIANT=eco clean_synth
+	$(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$$(ls $(CURDIR)/build/eco/src/rtl/*.sv | sort | tr '\n' ' ')" synth
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco-route.sha256
+	mkdir -p $(ECO_RESULTS)
+	openroad -python -exit -no_splash eco/saturation_patch.py --odb $(RESULTS)/6_final.odb \
+		--out $(ECO_RESULTS)/6_0_eco_patched.odb --def-out $(ECO_RESULTS)/6_0_eco_patched.def \
+		--nets $(ECO_RESULTS)/6_0_eco_nets.txt --report $(ECO_RESULTS)/6_0_eco_mapping.json
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/saturation_route.py RUN_LOG_NAME_STEM=6_0_eco_route
+	RESULTS_DIR=$(ECO_RESULTS) openroad -python -exit -no_splash eco/saturation_splice.py
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/final.sha256
+	$(ORFS_ECO) do-6_report do-6_final.sdc do-gds
+
 # CHECKS
 # Keep-outs are judged on legalized cells, so the check reads the detailed placement.
 check-floorplan: $(RESULTS)/3_place.odb
@@ -159,17 +194,17 @@ copy-limit:
 	scripts/copy_limit.sh
 
 # LAYOUT CHECKS OF OUR OWN
-scan-shift: $(RESULTS)/6_final.odb
-	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v
+scan-shift: $(ECO_RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v
 
 # Insertion delay, skew, port registers and clock-pin slew of the routed tree at each corner, on the
 # flow's own extraction.
 # Each corner's report is kept in build/clock_tree for the integration notes.
-clock-tree: $(RESULTS)/6_final.odb
+clock-tree: $(ECO_RESULTS)/6_final.odb
 	mkdir -p build/clock_tree
 	status=0; \
 	for corner in SS TT FF; do \
-		CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+		CORNER=$$corner ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
 			openroad -exit -no_splash scripts/clock_tree.tcl >build/clock_tree/$$corner.txt 2>&1 || status=1; \
 		cat build/clock_tree/$$corner.txt; \
 	done; \
@@ -195,12 +230,13 @@ tree-judge:
 
 # Spare cells: every register within the plan's reach of a complete group, inputs tied, outputs unread,
 # places as inserted, and their leakage at SS and TT. The group table feeds the integration notes.
-spare-check: $(RESULTS)/6_final.odb
+spare-check: $(ECO_RESULTS)/6_final.odb
 	mkdir -p build/spares
-	openroad -python -exit -no_splash scripts/spare_check.py --odb $(RESULTS)/6_final.odb \
-		--inserted $(RESULTS)/3_3_place_gp.odb --json build/spares/groups.json
+	openroad -python -exit -no_splash scripts/spare_check.py --odb $(ECO_RESULTS)/6_final.odb \
+		--inserted $(RESULTS)/3_3_place_gp.odb --used $(ECO_RESULTS)/6_0_eco_mapping.json \
+		--json build/spares/groups.json
 	for corner in SS TT; do \
-		CORNER=$$corner ODB=$(RESULTS)/6_final.odb OUT=build/spares/leakage_$$corner.json \
+		CORNER=$$corner ODB=$(ECO_RESULTS)/6_final.odb OUT=build/spares/leakage_$$corner.json \
 			openroad -exit -no_splash scripts/spare_leakage.tcl || exit 1; \
 	done
 
@@ -212,19 +248,23 @@ spare-check-placed: $(RESULTS)/3_place.odb
 spare-fault: $(RESULTS)/3_place.odb
 	ODB=$(RESULTS)/3_place.odb scripts/spare_fault.sh
 
-cell-mix: $(RESULTS)/6_final.odb
-	openroad -python -exit -no_splash scripts/cell_mix.py --odb $(RESULTS)/6_final.odb
+spare-fault-eco: $(ECO_RESULTS)/6_final.odb
+	ODB=$(RESULTS)/3_place.odb ECO_ODB=$(ECO_RESULTS)/6_final.odb USED=$(ECO_RESULTS)/6_0_eco_mapping.json \
+		INSERTED=$(RESULTS)/3_3_place_gp.odb scripts/spare_fault.sh
 
-idle-ratio: $(RESULTS)/6_final.odb
-	python3 scripts/idle_ratio.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef --peak
+cell-mix: $(ECO_RESULTS)/6_final.odb
+	openroad -python -exit -no_splash scripts/cell_mix.py --odb $(ECO_RESULTS)/6_final.odb
+
+idle-ratio: $(ECO_RESULTS)/6_final.odb
+	python3 scripts/idle_ratio.py --netlist $(ECO_RESULTS)/6_final.v --spef $(ECO_RESULTS)/6_final.spef --peak
 
 # POWER AND GRID
 # The peak run holds back-to-back traffic and BIST, each between its own marks. Each part is measured
 # by the sign-off power and IR checks, from a copy of the sign-off configuration that names its marks.
-power-peak: $(RESULTS)/6_final.odb
+power-peak: $(ECO_RESULTS)/6_final.odb build/eco/design.json
 	status=0; \
 	for part in traffic bist; do \
-		python3 scripts/power_window.py $$part --out build/power/$$part.toml || status=1; \
+		python3 scripts/power_window.py $$part --config signoff/jihlava_psr_eco.toml --out build/power/$$part.toml || status=1; \
 		signoff run build/power/$$part.toml --only placement,power,ir --out build/signoff/power-$$part || status=1; \
 	done; \
 	python3 scripts/peak_power.py build/signoff/power-traffic build/signoff/power-bist || status=1; \
@@ -248,39 +288,82 @@ VIEW_SOURCES := scripts/views.py flow/views_abstract.tcl flow/views_constraints.
 
 views: $(VIEWS)/jihlava_psr.lef
 
-$(VIEWS)/jihlava_psr.lef: $(RESULTS)/6_final.odb $(VIEW_SOURCES)
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/views.py --results $(RESULTS) --out $(VIEWS)
+$(VIEWS)/jihlava_psr.lef: $(ECO_RESULTS)/6_final.odb $(VIEW_SOURCES)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/views.py --results $(ECO_RESULTS) --out $(VIEWS)
 
 check-views: $(VIEWS)/jihlava_psr.lef
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_views.py --views $(VIEWS)
 
-# CI: the specification's checks, then the flow through placement with its own checks.
+# CI: the specification's checks on release 1.3's RTL and on the ECO's, then the flow through placement
+# with its own checks.
 ci:
 	python3 model/selftest.py
+	! python3 model/selftest.py --wrap-errors
 	$(MAKE) function fourstate copy-limit
+	$(MAKE) function-eco saturation-rtl
 	$(MAKE) check-floorplan spare-check-placed spare-fault early
+
+function-eco: build/eco/design.json
+	signoff run signoff/jihlava_psr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-eco
+
+# ERROR_COUNT SATURATION
+# From presets next to the top, on the ECO's RTL and on both of its netlists. Release 1.3's RTL and
+# routed netlist wrap, and must fail.
+saturation: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth.odb
+	scripts/saturation.sh build/eco/src/rtl
+	scripts/saturation.sh $(ECO_RESULTS)/1_2_yosys.v
+	scripts/saturation.sh $(ECO_RESULTS)/6_final.v
+
+saturation-rtl: build/eco/design.json
+	scripts/saturation.sh build/eco/src/rtl
+	scripts/saturation.sh --expect-fail rtl
+
+saturation-fault: $(RESULTS)/6_final.odb
+	scripts/saturation.sh --expect-fail rtl
+	scripts/saturation.sh --expect-fail $(RESULTS)/6_final.v
+
+# MASK LAYERS
+# The layers that differ between release 1.3's GDS and the changed block's, which order the masks of
+# a metal-only change, and a bad copy with one cell moved that must fail.
+gds-layers: $(ECO_RESULTS)/6_final.odb
+	mkdir -p build/gds_layers
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/gds_layers.py $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+		--metal-only --threads $(THREADS) --json build/gds_layers/layers.json >build/gds_layers/layers.txt; \
+		status=$$?; cat build/gds_layers/layers.txt; exit $$status
+
+gds-layers-fault: $(RESULTS)/6_final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/gds_layers_fault.sh $(RESULTS)/6_final.gds
 
 # SIGN-OFF
 # Every check runs, whatever an earlier one gave, and the target fails if any of them failed.
-# signoff exits 0 on SIGNOFF OPEN, where every miss is on the pending list. The idle-ratio run, the
-# longest of our own checks (about 55 minutes), runs beside the rest.
-signoff: final
-	$(MAKE) -k -j2 signoff-checks idle-ratio
+# signoff exits 0 on SIGNOFF OPEN, where every miss is on the pending list. Release 1.3's block is
+# judged by its own configuration, and the changed block by the ECO's, beside our own checks on the
+# changed block and the idle-ratio run (about 55 minutes).
+signoff: final eco
+	$(MAKE) -k -j3 signoff-base signoff-checks idle-ratio
 
-signoff-checks: final
+signoff-base: final
+	signoff run signoff/jihlava_psr.toml
+
+signoff-checks: eco build/eco/design.json
 	status=0; \
-	signoff run signoff/jihlava_psr.toml --record || status=1; \
+	signoff run signoff/jihlava_psr_eco.toml --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) cell-mix || status=1; \
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) spare-fault || status=1; \
+	$(MAKE) spare-fault-eco || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) grid-tracks || status=1; \
 	$(MAKE) power-peak || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) fourstate || status=1; \
-	$(MAKE) copy-limit || status=1; \
+	$(MAKE) saturation || status=1; \
+	$(MAKE) saturation-fault || status=1; \
+	$(MAKE) gds-layers || status=1; \
+	$(MAKE) gds-layers-fault || status=1; \
+	scripts/fourstate.sh $$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))') || status=1; \
+	scripts/copy_limit.sh build/eco/src/rtl || status=1; \
 	exit $$status
 
 # RELEASE
@@ -289,8 +372,8 @@ signoff-checks: final
 RUN ?=
 BUILT ?= $(shell git rev-parse --short=7 HEAD)
 
-release: final
-	signoff run signoff/jihlava_psr.toml --release --out build/signoff/release
+release: eco build/eco/design.json
+	signoff run signoff/jihlava_psr_eco.toml --release --out build/signoff/release
 
 notes: $(VIEWS)/jihlava_psr.lef
 	@test -n "$(RUN)" || { echo "error: give RUN, the run that built the block"; exit 1; }
@@ -312,8 +395,8 @@ clean:
 
 # PICTURES
 # The spare map is handed off with the notes, so it is drawn from the routed block with them.
-spare-map: $(RESULTS)/6_final.odb
-	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/6_final.odb runs/spare-map.png --spares
+spare-map: $(ECO_RESULTS)/6_final.odb
+	openroad -python -exit -no_splash scripts/layout_picture.py $(ECO_RESULTS)/6_final.odb runs/spare-map.png --spares
 
 # The routed picture is the final report's routing view, scaled down.
 picture: $(RESULTS)/6_final.odb

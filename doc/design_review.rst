@@ -117,3 +117,8 @@ The plan was reviewed against the requirements before design work, and reviewed 
      - The 4-bit header length wrapped for padded headers, since a 6-byte tag with a 5-byte length makes 11 bytes.
      - Tag and length varints longer than 5 bytes are malformed, so a header is at most 10 bytes.
      - ``+test=malformed`` (6-byte tag and 6-byte length flagged), ``+test=edits`` (10-byte header passes)
+   * - S7
+     - serious
+     - ``ERROR_COUNT`` wrapped at 2**32. Flagged 4 KB messages at their measured interval of 345 cycles at 1.0 GHz wrap it in about 25 minutes, short ones sooner, and a wrapped count then reads as few errors. The counter is read as a level, not as a rate.
+     - ``ERROR_COUNT`` stops at 0xFFFF_FFFF. ``MESSAGE_COUNT`` and ``EDIT_COUNT`` keep wrapping, since software takes rates from their differences. Release 1.4 makes the change on release 1.3's spare cells, in metal only.
+     - The saturation bench (``make saturation``): both counters preset next to their top, then flagged messages; ``ERROR_COUNT`` held at 0xFFFF_FFFF and ``MESSAGE_COUNT`` wrapped, on the RTL and on both netlists. It fails on release 1.3's RTL and block. The model's counter self-test.

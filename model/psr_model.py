@@ -496,11 +496,20 @@ def process_message(schema, message_type, data, packet_words):
     return Result(output, False, encoder.applied, index=field_index(root, plan))
 
 
+COUNTER_TOP = 2**32 - 1
+
+
 @dataclass
 class Counts:
+    """MESSAGE_COUNT and EDIT_COUNT wrap at 2**32; ERROR_COUNT stops at COUNTER_TOP."""
     messages: int = 0
     errors: int = 0
     edits: int = 0
+
+    def count(self, error, edits):
+        self.messages = (self.messages + 1) & COUNTER_TOP
+        self.errors = min(self.errors + int(error), COUNTER_TOP)
+        self.edits = (self.edits + edits) & COUNTER_TOP
 
 
 def process_stream(schema, messages, packets):
@@ -511,7 +520,5 @@ def process_stream(schema, messages, packets):
     for (message_type, data), words in zip(messages, packets):
         result = process_message(schema, message_type, data, words)
         results.append(result)
-        counts.messages += 1
-        counts.errors += result.error
-        counts.edits += result.edits_applied
+        counts.count(result.error, result.edits_applied)
     return results, counts

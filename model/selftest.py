@@ -241,12 +241,45 @@ def check_case(folder, corrupt_line=None):
     return len(messages), flagged, len(expect)
 
 
+# COUNTERS
+
+def check_counters(wrap_errors=False):
+    """From presets next to the top, ERROR_COUNT stops at all ones while MESSAGE_COUNT and EDIT_COUNT wrap."""
+    sys.path.insert(0, str(ROOT / "model"))
+    import psr_model
+
+    counts = psr_model.Counts(messages=0xFFFFFFFE, errors=0xFFFFFFFD, edits=0xFFFFFFFC)
+    if wrap_errors:
+        # The bad input: the counter as release 1.3 had it, wrapping like the others.
+        counts.count = lambda error, edits: (
+            setattr(counts, "messages", (counts.messages + 1) & 0xFFFFFFFF),
+            setattr(counts, "errors", (counts.errors + int(error)) & 0xFFFFFFFF),
+            setattr(counts, "edits", (counts.edits + edits) & 0xFFFFFFFF))
+    for _ in range(5):
+        counts.count(True, 2)
+    expected = (0x00000003, 0xFFFFFFFF, 0x00000006)
+    found = (counts.messages, counts.errors, counts.edits)
+    if found != expected:
+        raise Bad("counters from presets: messages, errors, edits "
+                  f"{', '.join(f'{value:08x}' for value in found)}, expected "
+                  f"{', '.join(f'{value:08x}' for value in expected)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--corrupt", metavar="CASE:LINE",
                         help="invert one expected byte in memory before the checks")
+    parser.add_argument("--wrap-errors", action="store_true",
+                        help="check the counters with an ERROR_COUNT that wraps, which must fail")
     arguments = parser.parse_args()
+
+    try:
+        check_counters(arguments.wrap_errors)
+    except Bad as error:
+        print(f"FAIL counters: {error}")
+        return 1
+    print("ok   counters: ERROR_COUNT held at ffffffff, MESSAGE_COUNT and EDIT_COUNT wrapped")
 
     corrupt_case, corrupt_line = None, None
     if arguments.corrupt:

@@ -301,14 +301,22 @@ def spares_table(path, plan_path, run, commit):
     content.append([f"``{plan['tie']}``", "tielo", "1"])
     lines = list_table("Content of every spare group", ["Cell", "Kind in the name", "Count"], content)
     lines.append("")
+    used = {}
+    for name in figures.get("used", []):
+        group = name.split("_")[1]
+        used[group] = used.get(group, 0) + 1
     rows = []
     for group in groups:
         x0, y0, x1, y1 = group["box"]
         rows.append([f"``{group['group']}``", f"{group['x']:.1f}, {group['y']:.1f}",
-                     f"{x0:.1f}, {y0:.1f} to {x1:.1f}, {y1:.1f}", str(group["cells"])])
-    lines += list_table(f"Spare groups, placed, with the centre that the reach counts from (run {run}, commit {commit}, "
-                        f"{figures['cells']} cells, every register within {figures['worst_um']:.1f} um "
-                        f"of a group centre)", ["Group", "Centre (um)", "Cells' box (um)", "Cells"], rows)
+                     f"{x0:.1f}, {y0:.1f} to {x1:.1f}, {y1:.1f}", str(group["cells"]),
+                     str(used.get(group["group"], 0))])
+    title = (f"Spare groups, placed, with the centre that the reach counts from (run {run}, commit {commit}, "
+             f"{figures['cells']} cells, every register within {figures['worst_um']:.1f} um of a group centre")
+    if used:
+        title += (f"; {sum(used.values())} cells in use by the ERROR_COUNT change, every register within "
+                  f"{figures['worst_free_um']:.1f} um of a group with no cell in use")
+    lines += list_table(title + ")", ["Group", "Centre (um)", "Cells' box (um)", "Cells", "In use"], rows)
     return lines
 
 

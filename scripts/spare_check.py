@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--plan", default="flow/spares.json")
     parser.add_argument("--inserted", help="database written where the spares were inserted, to compare places with")
     parser.add_argument("--json", help="group table for the integration notes and the spare map")
+    parser.add_argument("--used", help="the ECO's mapping, whose listed spares are in use")
     parser.add_argument("--remove-group", help="group deleted in memory before the check (a bad input)")
     parser.add_argument("--read-output", help="spare whose output is joined in memory to a design net before the check (a bad input)")
     arguments = parser.parse_args()
@@ -66,6 +67,15 @@ def main():
         output.connect(net)
         target.connect(net)
 
+    # USED SPARES
+    # A spare that an ECO has taken is held to the ECO's mapping instead of its tie: every input on
+    # the mapped net, its output driving the mapped net, and no clock or port.
+    used = {}
+    if arguments.used:
+        with open(arguments.used) as source:
+            for entry in json.load(source)["used"]:
+                used[entry["cell"]] = entry
+
     # GROUPS
     groups = {}
     for inst in block.getInsts():
@@ -106,8 +116,34 @@ def main():
     # Every signal input of a spare is on a net driven by a tie cell of its own group, and nothing
     # reads a spare's output but the tie net's own spare loads.
     spares = [inst for members in groups.values() for _, inst in members]
+    for name in used:
+        if block.findInst(name) is None or not NAME.match(name):
+            failures.append(f"{name}: the ECO's mapping names a spare that is not in the block")
     for inst in spares:
         group = NAME.match(inst.getName()).group(1)
+        if inst.getName() in used:
+            entry = used[inst.getName()]
+            for iterm in signal_iterms(inst, "INPUT"):
+                net = iterm.getNet()
+                pin = iterm.getMTerm().getName()
+                wanted_net = entry["inputs"].get(pin)
+                if net is None or net.getName() != wanted_net:
+                    failures.append(f"{inst.getName()}/{pin} is on {net.getName() if net else 'nothing'}, "
+                                    f"the ECO maps {wanted_net}")
+                elif net.getSigType() == "CLOCK" or net.getBTerms():
+                    failures.append(f"{inst.getName()}/{pin} is on a clock or port net ({net.getName()})")
+            for iterm in signal_iterms(inst, "OUTPUT"):
+                net = iterm.getNet()
+                if net is None or net.getName() != entry["output"]:
+                    failures.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives "
+                                    f"{net.getName() if net else 'nothing'}, the ECO maps {entry['output']}")
+                elif not [other for other in net.getITerms() if other.isInputSignal()]:
+                    failures.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives no load")
+                elif net.getBTerms():
+                    failures.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives a port")
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                failures.append(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+            continue
         for iterm in signal_iterms(inst, "INPUT"):
             net = iterm.getNet()
             label = f"{inst.getName()}/{iterm.getMTerm().getName()}"
@@ -159,10 +195,16 @@ def main():
             failures.append(f"{moved} spares moved or changed since insertion in all")
 
     # REACH
-    # Manhattan distance from each register's centre to the centre of the nearest complete group.
+    # Manhattan distance from each register's centre to the centre of the nearest complete group. A
+    # group stays complete as inserted once an ECO has used some of it; the distance to the nearest
+    # group with every spare still free is reported beside it.
+    groups_used = {NAME.match(name).group(1) for name in used if NAME.match(name)}
+    free_groups = {group: centre for group, centre in complete.items() if group not in groups_used}
     registers = 0
     worst = (0.0, None)
+    worst_free = (0.0, None)
     far = []
+    far_free = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or not master.isSequential() or NAME.match(inst.getName()):
@@ -173,6 +215,11 @@ def main():
         nearest = min((abs(x - gx) + abs(y - gy) for gx, gy in complete.values()), default=float("inf"))
         if nearest > worst[0]:
             worst = (nearest, inst.getName())
+        nearest_free = min((abs(x - gx) + abs(y - gy) for gx, gy in free_groups.values()), default=float("inf"))
+        if nearest_free > worst_free[0]:
+            worst_free = (nearest_free, inst.getName())
+        if nearest_free > reach:
+            far_free += 1
         if nearest > reach:
             far.append((nearest, inst.getName()))
     if registers == 0:
@@ -188,10 +235,15 @@ def main():
     print(f"spare groups: {len(table)}, complete {len(complete)}")
     print(f"spare cells: {cells}, area {area:.1f} um2")
     print(f"registers: {registers}, farthest from a complete group {worst[0]:.1f} um ({worst[1]}), reach {reach} um")
+    if arguments.used:
+        print(f"spares in use: {len(used)} in groups {', '.join(sorted(groups_used))}; farthest register from a "
+              f"group with every spare free {worst_free[0]:.1f} um ({worst_free[1]}), {far_free} beyond {reach} um")
     if arguments.json:
         with open(arguments.json, "w") as target:
             json.dump({"reach_um": reach, "cells": cells, "area_um2": round(area, 2), "registers": registers,
-                       "worst_um": round(worst[0], 2), "passed": not failures, "groups": table}, target, indent=1)
+                       "worst_um": round(worst[0], 2), "used": sorted(used), "used_groups": sorted(groups_used),
+                       "worst_free_um": round(worst_free[0], 2), "beyond_free": far_free,
+                       "passed": not failures, "groups": table}, target, indent=1)
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     if len(failures) > 40:
