@@ -87,7 +87,7 @@ $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/
 $(eval $(call stamp,final,flow/final.tcl))
 $(eval $(call stamp,eco-sources,$(wildcard rtl/*.sv) $(wildcard eco/*.patch) design.json scripts/eco_sources.sh))
 $(eval $(call stamp,eco-synth,$(wildcard rtl/*.sv) $(wildcard eco/*.patch) $(wildcard constraints/*) flow/synth.tcl flow/config.mk))
-$(eval $(call stamp,eco-route,eco/saturation_patch.py eco/saturation_route.py eco/saturation_splice.py))
+$(eval $(call stamp,eco-route,eco/saturation_patch.py eco/saturation_route.py eco/saturation_splice.py eco/saturation_check.tcl))
 
 # STAGES
 # Each stage is cleaned before it runs, because the flow does not track its hook scripts. The flow's
@@ -160,8 +160,20 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco-route.sha256
 	openroad -python -exit -no_splash eco/saturation_patch.py --odb $(RESULTS)/6_final.odb \
 		--out $(ECO_RESULTS)/6_0_eco_patched.odb --def-out $(ECO_RESULTS)/6_0_eco_patched.def \
 		--nets $(ECO_RESULTS)/6_0_eco_nets.txt --report $(ECO_RESULTS)/6_0_eco_mapping.json
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/saturation_route.py RUN_LOG_NAME_STEM=6_0_eco_route
-	RESULTS_DIR=$(ECO_RESULTS) openroad -python -exit -no_splash eco/saturation_splice.py
+	rm -f $(ECO_RESULTS)/6_0_eco_blockages.txt
+	for round in 1 2 3 4 5 6 7 8; do \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/saturation_route.py RUN_LOG_NAME_STEM=6_0_eco_route_$$round \
+			|| exit 1; \
+		RESULTS_DIR=$(ECO_RESULTS) openroad -python -exit -no_splash eco/saturation_splice.py || exit 1; \
+		ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_NETS=$(ECO_RESULTS)/6_0_eco_nets.txt \
+			ECO_MARKERS=$(ECO_RESULTS)/6_0_eco_markers.txt openroad -exit -no_splash eco/saturation_check.tcl || exit 1; \
+		test -s $(ECO_RESULTS)/6_0_eco_markers.txt || break; \
+		cat $(ECO_RESULTS)/6_0_eco_markers.txt >>$(ECO_RESULTS)/6_0_eco_blockages.txt; \
+	done; \
+	if [ -s $(ECO_RESULTS)/6_0_eco_markers.txt ]; then \
+		echo "ECO FAIL: markers on the changed nets after eight rounds"; cat $(ECO_RESULTS)/6_0_eco_markers.txt; \
+		rm -f $(ECO_RESULTS)/6_1_fill.odb; exit 1; \
+	fi
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/final.sha256

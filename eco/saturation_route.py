@@ -61,11 +61,47 @@ for net in block.getNets():
     held_nets += 1
 print(f"ECO route: {held_nets} held nets as special, {held_shapes} shapes; {len(changed)} nets to route")
 
+# KEEP-OUTS
+# Where an earlier round left a marker between a changed net and a held one, the held net's wires on
+# that layer within 50 nm of the marker get an obstruction 10 nm larger than themselves, so that the
+# new wires keep clear of their corners. The router's own check here misses corner spacing against
+# special wires. A marker with no held wire near it (a pin) gets an obstruction over itself.
+units = block.getDbUnitsPerMicron()
+near = 50 * units // 1000
+bloat = 10 * units // 1000
+keep_outs = 0
+blockages = f"{results}/6_0_eco_blockages.txt"
+if os.path.exists(blockages):
+    for line in open(blockages):
+        fields = line.split()
+        if not fields:
+            continue
+        layer = design.getDb().getTech().findLayer(fields[0])
+        x0, y0, x1, y1 = (round(float(value) * units) for value in fields[1:5])
+        boxes = []
+        for name in fields[6:]:
+            net = block.findNet(name)
+            if net is None or name in changed:
+                continue
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if box.isVia() or box.getTechLayer().getName() != fields[0]:
+                        continue
+                    if box.xMin() - near <= x1 and box.xMax() + near >= x0 and \
+                            box.yMin() - near <= y1 and box.yMax() + near >= y0:
+                        boxes.append((box.xMin() - bloat, box.yMin() - bloat, box.xMax() + bloat, box.yMax() + bloat))
+        if not boxes:
+            boxes = [(x0 - bloat, y0 - bloat, x1 + bloat, y1 + bloat)]
+        for box in boxes:
+            odb.dbObstruction_create(block, layer, *box)
+            keep_outs += 1
+print(f"ECO route: {keep_outs} keep-outs from earlier rounds")
+
 # ROUTE
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString("set_routing_layers -signal M2-M7")
 design.evalTclString(f"global_route -congestion_report_file {reports}/6_0_eco_congestion.rpt -verbose")
-design.evalTclString(f"detailed_route -output_drc {reports}/6_0_eco_route_drc.rpt -droute_end_iter 64 -verbose 1")
+design.evalTclString(f"detailed_route -output_drc {reports}/6_0_eco_route_drc.rpt -droute_end_iter 30 -verbose 1")
 odb.write_db(design.getDb(), f"{results}/6_0_eco_scratch.odb")
 
 # Only the changed nets carry regular wires here, so this judges the new routing alone. No diode can
