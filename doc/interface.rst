@@ -246,7 +246,7 @@ The output message is sent as beats of up to 32 bytes. ``m_axis_tkeep`` is conti
 Malformed input and edit errors
 -------------------------------
 
-A flagged message is sent with ``m_axis_tuser[4]`` high, carrying its first min(length, 8192) input bytes unchanged, and no edit is applied. ``ERROR_COUNT`` counts flagged messages and stops at 0xFFFF_FFFF: it is read as a level, and a count that wrapped would read as few errors. ``MESSAGE_COUNT`` and ``EDIT_COUNT`` wrap at 2**32, since software takes rates from their differences. ``EDIT_COUNT`` counts the edits that changed a message: an edit overridden by a later one, cancelled under a rewritten or removed message, or aimed at an absent field or parent is not counted. The message is flagged when:
+A flagged message is sent with ``m_axis_tuser[4]`` high, carrying its first min(length, 8192) input bytes unchanged, and no edit is applied. ``ERROR_COUNT`` counts flagged messages and, from release 1.4, stops at 0xFFFF_FFFF (release 1.3 wraps it). It is read as a level, and a count that wrapped would read as few errors. ``MESSAGE_COUNT`` and ``EDIT_COUNT`` wrap at 2**32, since software takes rates from their differences. ``EDIT_COUNT`` counts the edits that changed a message: an edit overridden by a later one, cancelled under a rewritten or removed message, or aimed at an absent field or parent is not counted. The message is flagged when:
 
 - a varint is truncated by the end of its enclosing field or of the message,
 - a tag or length varint is longer than 5 bytes, or a varint value longer than 10 bytes,

@@ -521,7 +521,9 @@ Gates and ties are ``dont_touch``, so that no repair sizes, buffers or removes t
 
 The spare flop's clock pin is tied low with its data pin, so it is not a sink of any tree. Joined to a leaf, it would be balanced by the tree builder for nothing, add its pin's energy on every core cycle and sit on a leaf of registers it does not serve. In an ECO its clock pin is taken off the tie net and joined to the nearest leaf net of the wanted clock, a leaf buffer's or a local clock gate's output within the reach, and routed in metal. One more pin on a leaf moves that leaf's arrival by about a picosecond, which the ECO's timing run reads. Spare flops stay out of the 32 scan chains, which keep their balance, and a flop used in an ECO stays unscanned, a coverage loss that the ECO must state.
 
-Our own spare check (``make spare-check``) runs in ``make signoff`` on the routed block. It holds every placed register (flops, latches and clock gates) to 30 um of a complete group's centre, every spare input to its own group's tie, every spare output to no load, no spare on a clock net or a port, and every spare to the master, place and orientation that the insertion gave it. ``make spare-fault`` shows it failing on two bad copies of the placed block: one with a lattice group removed, and one with a spare's output joined to a design gate.
+Release 1.4 drew on the spares for the first time: ``ERROR_COUNT`` stops at its top, made in metal alone on release 1.3's block (run record "Release 1.4: ERROR_COUNT saturation in metal alone"). It used 23 gates of the four groups nearest the counter. The design's registers are scan flops with ``QN`` alone, so a decode of their bits starts with NOR and OR gates, and the two ``AND4x1`` of each group stayed unused. The one ``NOR3x1`` of each group bound the mapping: the all-ones detect needed two of them after the bit level, which took a fourth group. For a next block, a group would serve such a change better with a second ``NOR3x1`` in place of one ``AND4x1``. Release 1.3's groups stay as they are, since a change to them is a change to the base layers.
+
+Our own spare check (``make spare-check``) runs in ``make signoff`` on the routed block. It holds every placed register (flops, latches and clock gates) to 30 um of a complete group's centre, every spare input to its own group's tie, every spare output to no load, no spare on a clock net or a port, and every spare to the master, place and orientation that the insertion gave it. ``make spare-fault`` shows it failing on two bad copies of the placed block: one with a lattice group removed, and one with a spare's output joined to a design gate. On a block changed by an ECO the check takes the ECO's mapping and holds each spare in use to it (its inputs on the mapped nets, its output driving the mapped net and read), and reports the reach from each register to a group with no cell in use beside the reach as inserted. ``make spare-fault-eco`` shows it failing on the changed block checked as if no spare were in use, and with a mapping that names a wrong net.
 
 Power grid
 ----------

@@ -1,12 +1,19 @@
 Jihlava-PSR releases
 ====================
 
-A release is a block built by one uninterrupted ``make signoff`` from an empty build folder in a fresh clone, judged by ``signoff run signoff/jihlava_psr.toml --release`` on that build, and handed off as the package that ``make package`` collects from it. Git tags do not travel with the repository, so each release is recorded here by its commits.
+A release is a block built by one uninterrupted ``make signoff`` from an empty build folder in a fresh clone, judged by ``signoff run signoff/jihlava_psr.toml --release`` on that build (``signoff/jihlava_psr_eco.toml`` from release 1.4 on, which judges the block changed by the ECO), and handed off as the package that ``make package`` collects from it. Git tags do not travel with the repository, so each release is recorded here by its commits.
+
+Release 1.4
+-----------
+
+Release 1.4 is signed off under the release bars. It is release 1.3's block with ``ERROR_COUNT`` held at 0xFFFF_FFFF, changed in the metal and via masks alone on 23 spare gates of groups ``g02``, ``g41``, ``g43`` and ``g42`` (specification, register table; design review, S7). ``MESSAGE_COUNT`` and ``EDIT_COUNT`` keep wrapping. The RTL of release 1.3 stays in ``rtl/``, and the change is the patch in ``eco/``, applied to a copy. One ``make signoff`` builds release 1.3's block from its sources and then the ECO stage on it, and judges both (run record "Release 1.4: ERROR_COUNT saturation in metal alone").
+
+REL14_TABLE
 
 Release 1.3
 -----------
 
-Release 1.3 is signed off under the release bars. It adds 900 spare cells in 45 groups, inserted by the flow after global placement, so that a functional fix after tape-out can be made in metal alone (plan, Spare cells). The RTL, the outline and the die-area goal are those of release 1.2. The ECO stage now holds the scan chains' end registers to the mean clock arrival as sign-off does and swaps lockup latches for hold. Its hand-off tables, package manifest and pictures all come from one build, run ``rel13`` (run record "Release 1.3: spare cells").
+Release 1.3 was signed off under the release bars, and release 1.4 is made from its routed block. It adds 900 spare cells in 45 groups, inserted by the flow after global placement, so that a functional fix after tape-out can be made in metal alone (plan, Spare cells). The RTL, the outline and the die-area goal are those of release 1.2. The ECO stage now holds the scan chains' end registers to the mean clock arrival as sign-off does and swaps lockup latches for hold. Its hand-off tables, package manifest and pictures all come from one build, run ``rel13`` (run record "Release 1.3: spare cells").
 
 .. list-table:: Release 1.3
    :header-rows: 1

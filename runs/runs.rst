@@ -582,3 +582,93 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass; record check against runs/signoff.csv
      - 9,908
      - Release 1.3: spare cells
+   * - try1: ECO trial on rel13's routed block, NOR and OR4, two levels of AND4, OR2 ahead of the chain head
+     - final report (ECO stage by hand)
+     - -45.3 (OpenSTA on the flow's extraction, worst path through the new gates, func at SS)
+     - -
+     - -
+     - -
+     - scratch detailed route 0 violations; corner spacing not checked
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - try2: ECO trial on rel13's routed block, NOR, NAND3, NOR3, AO22 ahead of the chain head
+     - final report (ECO stage by hand)
+     - -27.4 (OpenSTA on the flow's extraction, worst path through the new gates, func at SS)
+     - -
+     - -
+     - -
+     - scratch detailed route 0 violations; corner spacing not checked
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - try3: ECO trial on rel13's routed block, as try2, the chain head's output gated
+     - final report (ECO stage by hand)
+     - -8.1 (OpenSTA on the flow's extraction, worst path through the new gates, func at SS)
+     - -
+     - -
+     - -
+     - scratch detailed route 0 violations; corner spacing not checked
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - try5: ECO trial on rel13's routed block, four groups taking bits, joining gates nearest the entry
+     - final report (ECO stage by hand)
+     - -28.3 (OpenSTA on the flow's extraction, worst path through the new gates, func at SS)
+     - -
+     - -
+     - -
+     - scratch detailed route 0 violations; corner spacing not checked
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - try6: ECO trial on rel13's routed block, as try5, the AO22 on the chain's next gate alone
+     - final report (ECO stage by hand)
+     - -7.8 (OpenSTA on the flow's extraction, worst path through the new gates, func at SS)
+     - -
+     - -
+     - -
+     - scratch detailed route 0 violations; corner spacing not checked
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - try7: ECO trial on rel13's routed block, as try3 with that split, squared-length assignment
+     - final report (ECO stage by hand)
+     - +2.1 (OpenSTA on the flow's extraction, worst path through the new gates, func at SS)
+     - -
+     - -
+     - -
+     - scratch detailed route 0 violations; corner spacing not checked
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - try8: ECO trial on rel13's routed block, joining gates in the hub
+     - final report (ECO stage by hand)
+     - +8.7 (OpenSTA on the flow's extraction, worst path through the new gates, func at SS)
+     - -
+     - -
+     - -
+     - scratch detailed route 0 violations; corner spacing not checked
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - try9: ECO trial on rel13's routed block, bits assigned by their whole path
+     - final report (ECO stage by hand)
+     - +31.6 (OpenSTA on the flow's extraction, worst path through the new gates, func at SS)
+     - -
+     - -
+     - -
+     - scratch detailed route 0 violations; corner spacing not checked
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - e1: make eco of commit 114faa1 on a copy of rel13's build, then signoff run of the ECO's configuration (SIGNOFF FAIL)
+     - GDS, sign-off
+     - +30.3 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing and DRC fail: 12 corner-spacing markers (M2, M3) on the new wires; record without rows; frozen, equiv, rtl, slack, clocks pass
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - e2: the same with the ECO stage's check and keep-out rounds (12, 2, 1, 0 markers)
+     - GDS, sign-off of routing, drc, slack, clocks, electrical, frozen, goals
+     - +30.3 (sign-off, func and mbist)
+     - -
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing and DRC pass (sign-off); clocks, slack, electrical and frozen pass; 61 nets rerouted
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone

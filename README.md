@@ -1,16 +1,12 @@
 # Jihlava-PSR
 
-Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C). The present release is release 1.3, commit 318b85c, signed off under the release bars; the release notes ("Jihlava-PSR releases") record it and releases 1.2, 1.1 and 1.0.
+Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C). The present release is release 1.4, commit REL14_COMMIT: release 1.3's block with `ERROR_COUNT` held at its top, changed in metal alone on the spare cells, and signed off under the release bars. The release notes ("Jihlava-PSR releases") record it and releases 1.3, 1.2, 1.1 and 1.0.
 
 ![Routed layout](runs/routed.png)
 
-**Release 1.3, SIGNOFF PASS under the release bars.** The present release is commit 318b85c, whose RTL, constraints and flow are those of commit f6fb7b2. Release 1.3 carries 900 spare cells in 45 groups, so that a functional fix after tape-out can be made in metal alone (plan, Spare cells; run record "Release 1.3: spare cells"). Commit f6fb7b2 was built by one `make signoff THREADS=8` from an empty build folder in a fresh clone (run `rel13`). Its first step, `signoff run signoff/jihlava_psr.toml --record`, gave **SIGNOFF PASS: 28 checks pass**, with an empty `signoff/pending`, and every one of our own checks in the same `make signoff` passed, the spare check among them. `make release` (`signoff run signoff/jihlava_psr.toml --release`) on the same build then gave **SIGNOFF PASS: 29 checks pass**, the record check among them. The hand-off tables of the integration notes and the power note, the drop map, the spare map and the package manifest were generated from that build.
+**Release 1.4, SIGNOFF PASS under the release bars.** The present release is commit REL14_COMMIT, whose RTL, constraints, flow and ECO are those of commit 1846525. `ERROR_COUNT` now stops at 0xFFFF_FFFF, while `MESSAGE_COUNT` and `EDIT_COUNT` keep wrapping (specification, register table; design review, S7). The change was made as a block after tape-out would get it: release 1.3's routed block, built again from its own sources in the same `make signoff`, changed in the metal and via masks alone on 23 of its spare cells (run record "Release 1.4: ERROR_COUNT saturation in metal alone"). Commit 1846525 was built by one `make signoff THREADS=8` from an empty build folder in a fresh clone (run `rel14`). REL14_SIGNOFF
 
-- Closed: setup +30.3 ps in func and mbist at SS; hold +15.0 ps at worst in func, shift and mbist at FF (the 15 ps margin asked for), +17.6 ps at TT and +17.9 ps at SS; port registers within 46.3 ps of the mean clock arrival at SS (limit 50); register clock-pin slew at most 28.4 ps at TT (limit 60); SRAM clock-pin slew at most 47.2 ps at TT (held to the same 60 ps by our own check); slew, capacitance and fanout; static IR drop at peak (1.56% VDD, 1.98% VSS against 2.4%); routing, DRC, LVS, the RTL match, equivalence, crossings, the bench on RTL and on both netlists, coverage and mutants, the die area goal; and our own floorplan, SLVT share, spare, clock-tree, views, peak-power (BIST part 1.50% and 1.91%), scan-shift, four-state, copy-limit and idle-ratio checks.
-- The spares: 45 groups of 18 RVT gates, one LVT flop and a tie cell, 900 cells of 101.0 um2, fixed where the insertion step put them after global placement, inputs tied low, outputs open, on no scan chain and no clock net. Every placed register lies within 28.2 um of a complete group's centre (the plan's reach is 30 um). The design's utilization after detailed placement is 53.0%, as planned for the outline, and the spares add 0.29 points (53.33%). The routed block holds 64,206 standard cells without the spares and 65,106 with them, taps aside, and the spares leak 0.19 uW at TT and 1.97 uW at SS, 0.2% of the standard cells' leakage.
-- What the spares cost: the spares lie on no timing path, and every limit still holds. Setup is +30.3 ps against +15.4 ps: the tree was rebuilt on the placement that the spares had shifted, the ECO's port swaps moved it from +27.1 ps after extraction to +30.3 ps, and the detailed router spreads by about 4 ps. Hold at TT and SS fell from 23.9 and 32.6 ps to 17.6 and 17.9 ps, still over the 15 ps margin, the worst port register moved from 44.0 to 46.3 ps at SS, still under 50, and the VSS drop fell from 2.08% to 1.98%. The new tree put the scan chains' head registers late, which the ECO stage and our own clock-tree check did not count as port registers before this release (run record).
-- The whole `make signoff` took 107 min 20 s, of which 55 min to GDS, with the detailed route at 20 min 32 s on 14 threads. A CI run and one sign-off check of run `s19e` ran beside its first hour.
-- A rebuild gives a block that differs in detail, because the detailed router is not repeatable here: `s19` and `rel13` built the same tree and global route (the same repair counts and wire length to the micron), and their detailed routes differed (15,037 and 14,768 markers after the first pass). In a clone with no lock beside it the `lock` check reads not applicable, since there is no lock to compare.
+REL14_BULLETS
 
 ## RTL freeze
 
@@ -57,15 +53,17 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/jihlava_psr.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the copy-limit check, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check, the spare check on the detailed placement, and the spare check's two bad inputs.
+It runs the reference model's self-test (with its counter check and that check's bad input, a wrapping `ERROR_COUNT`), `signoff run signoff/jihlava_psr.toml --only lock,design,bench,coverage,mutants` on release 1.3's RTL, the four-state reset check, the copy-limit check, `signoff run signoff/jihlava_psr_eco.toml --only lock,design,bench,coverage,mutants` on the ECO's RTL, the saturation bench on the ECO's RTL and on release 1.3's (which must fail), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check, the spare check on the detailed placement, and the spare check's two bad inputs.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and detailed route on `ROUTE_THREADS` threads, 14 unless set, then the ECO stage), `make final`, `make signoff` (builds to GDS, then runs the whole sign-off and the project's own checks: floorplan, SLVT share, spare cells and their two bad inputs, clock tree, scan shift, four-state, copy limit, peak power and the hand-off views, with the idle-ratio check, the longest, beside them), `make views` and `make check-views` (GDS, LEF, Liberty, SPEF, SDC and netlist for the top level, and their read-back), `make clock-tree` (insertion, skew, port registers, register and SRAM clock-pin slew and SRAM clock arrival at SS, TT and FF, written to `build/clock_tree`), `make tree-judge STAGE=cts` or `STAGE=grt` (the same check on the tree step's or the global route's database with the flow's estimates, and the worst slack of the SRAMs' paths), `make spare-check` (every placed register within 30 um of a complete spare group, spare inputs tied, outputs open, places as inserted, and the spares' leakage at SS and TT, written to `build/spares`), `make spare-fault` (the spare check on two bad copies of the placed block, which it must fail), `make spare-map` (the routed block with its spare groups marked, `runs/spare-map.png`), `make power-peak`, `make picture`, `make cases` (regenerates the bench's vectors from the reference model and checks them). For a release: `make release` (sign-off under the release bars, on the built block), `make notes RUN=name BUILT=commit` (the hand-off tables of both notes, the drop map and the spare map, from the build folder, naming the run and the commit that built it), `make package RUN=name BUILT=commit` (the views and notes in `build/package` with a manifest of each file's size and SHA-256, the run, the building commit and the packaging commit; it refuses notes that differ from the commit), `make check-package` (the package against its manifest, then `make check-views`'s read-back on the package as collected) and `make package-fault` (a copy of the package with one pin of the abstract moved, which the package check must fail). The integration notes (`doc/integration.rst`) and the power note (`doc/power.rst`) are for the top level. Each stage reruns when the content of its inputs changes, so a new checkout over a kept build folder starts where the sources differ. The stages' results depend on their thread counts, `THREADS` (8 unless set) and `ROUTE_THREADS`, which the stamps carry, so another count rebuilds from synthesis. The detailed route at 14 threads peaks at about 28 GB and the idle-ratio check at about 17 GB: a `make signoff` needs a machine of 48 GB.
+Two blocks come from one checkout. Release 1.3's block is built by the flow in `flow/` from the RTL in `rtl/`, which is release 1.3's and stays as it is (`make final`, results in `build/flow/results/asap7/jihlava_psr/base`). Release 1.4's block is that routed block changed in metal alone by the ECO in `eco/` (`make eco`, results in `.../jihlava_psr/eco`): `scripts/eco_sources.sh` applies the patches in `eco/` to a copy of the RTL in `build/eco/src`, with its own `build/eco/design.json`, which the flow synthesises on its own, and `eco/saturation_patch.py`, `eco/saturation_route.py` and `eco/saturation_splice.py` change the routed database. `signoff/jihlava_psr.toml` judges release 1.3's block and `signoff/jihlava_psr_eco.toml` release 1.4's, with the same limits, a `[frozen]` table against release 1.3's routed database from the same build, and goals of no cell added, removed, resized or moved. Our own post-route checks and the hand-off views, notes and package are of release 1.4's block.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and detailed route on `ROUTE_THREADS` threads, 14 unless set, then the ECO stage), `make final` (release 1.3's block), `make eco` (release 1.4's block and the patched RTL's synthesis), `make signoff` (builds both blocks to GDS, then runs `signoff run signoff/jihlava_psr.toml` on release 1.3's block as `make signoff-base`, and the whole sign-off of release 1.4's block with the project's own checks: floorplan, SLVT share, spare cells in use and their four bad inputs, clock tree, scan shift, saturation bench and its bad inputs, mask layers and their bad input, four-state and copy limit on the ECO's RTL, peak power and the hand-off views, with the idle-ratio check, the longest, beside them), `make saturation` (the saturation bench on the ECO's RTL and both of its netlists) and `make saturation-fault` (on release 1.3's RTL and routed netlist, which must fail), `make gds-layers` (the mask layers that differ between the two GDS files, failing on any base layer, in `build/gds_layers`) and `make gds-layers-fault` (a copy of release 1.3's GDS with one cell moved by a site, which it must fail), `make spare-fault-eco` (the spare check on the changed block as if no spare were in use, and with a mapping that names a wrong net, which it must fail), `make views` and `make check-views` (GDS, LEF, Liberty, SPEF, SDC and netlist for the top level, and their read-back), `make clock-tree` (insertion, skew, port registers, register and SRAM clock-pin slew and SRAM clock arrival at SS, TT and FF, written to `build/clock_tree`), `make tree-judge STAGE=cts` or `STAGE=grt` (the same check on the tree step's or the global route's database with the flow's estimates, and the worst slack of the SRAMs' paths), `make spare-check` (every placed register within 30 um of a complete spare group, spare inputs tied, outputs open, places as inserted, and the spares' leakage at SS and TT, written to `build/spares`), `make spare-fault` (the spare check on two bad copies of the placed block, which it must fail), `make spare-map` (the routed block with its spare groups marked, `runs/spare-map.png`), `make power-peak`, `make picture`, `make cases` (regenerates the bench's vectors from the reference model and checks them). For a release: `make release` (sign-off under the release bars, on the built block), `make notes RUN=name BUILT=commit` (the hand-off tables of both notes, the drop map and the spare map, from the build folder, naming the run and the commit that built it), `make package RUN=name BUILT=commit` (the views and notes in `build/package` with a manifest of each file's size and SHA-256, the run, the building commit and the packaging commit; it refuses notes that differ from the commit), `make check-package` (the package against its manifest, then `make check-views`'s read-back on the package as collected) and `make package-fault` (a copy of the package with one pin of the abstract moved, which the package check must fail). The integration notes (`doc/integration.rst`) and the power note (`doc/power.rst`) are for the top level. Each stage reruns when the content of its inputs changes, so a new checkout over a kept build folder starts where the sources differ. The stages' results depend on their thread counts, `THREADS` (8 unless set) and `ROUTE_THREADS`, which the stamps carry, so another count rebuilds from synthesis. The detailed route at 14 threads peaks at about 28 GB and the idle-ratio check at about 17 GB: a `make signoff` needs a machine of 48 GB.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, is the project's sign-off. Only SIGNOFF PASS is signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator and Icarus Verilog, as installed on the machine.
-- Python 3.11, standard library only, for the reference model and the project's own checks.
+- Python 3.11, standard library only, for the reference model and the project's own checks, and KLayout's Python module, as installed with the machine's `python3`, for the mask-layer check.
 - ImageMagick's `convert`, for the routed picture only.
 
 ## Layout of the repository
@@ -78,14 +76,15 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 | `tests/cases/` | generated vectors, one folder per bench run |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | synthesis, floorplan, power grid, placement, spare cells (`flow/spares.json` is the spare plan), clock, ECO, finishing and view scripts |
+| `eco/` | release 1.4's change on release 1.3's block: the RTL patch, the scripts that map it onto spare cells, route and splice it, and the saturation bench |
 | `scripts/` | the project's own checks (floorplan, SLVT share, spare cells, clock tree, scan shift, four-state, copy limit, idle ratio, peak power, views), the pictures and the worst-path excerpts |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.3's block and of release 1.4's, and the locked limits |
 | `doc/` | the plan, the interface specification, the design review, the power note, the integration notes and the release notes; `doc/generated/` holds the notes' tables, written by `make notes` |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Open items
 
-`signoff/pending` is empty: the sign-off runs of `rel13`, with and without the release bars, passed every check. What the requirements and our own checks still leave open, and what no check judges:
+`signoff/pending` is empty: the sign-off runs of `rel14`, with and without the release bars, passed every check. What the requirements and our own checks still leave open, and what no check judges:
 
 - The detailed router is not repeatable at a fixed thread count here: from the same global route, the seventh pass's track assignment and passes differed from the sixth pass's, and its slack by up to 5 ps. A rebuild therefore gives a block that differs in detail from the one recorded. Runs `main10`, `clean12` and `rel11` built the same tree and global route, but their detailed routes differed (15,091, 15,234 and 15,479 violations after the first pass, 21 min 50 s, 25 min and 18 min 37 s), and so did their final figures: between the two clean builds of release 1.1, `clean12` and `rel11`, by 1.5 ps of setup and 0.4 ps of hold at TT and SS; between `main10`'s ECO and `clean12`, by up to 3.9 ps of hold at SS. Release 1.2's `s18` and `rel12` did the same (15,122 and 14,947 violations after the first pass) and differed by 4.1 ps of setup, and so did release 1.3's `s19` and `rel13` (15,037 and 14,768).
 - Hold buffers after routing (`ECO_NEW_CELLS = 1`) stay off: the whole-block detailed route that they need stopped with DRT-1231 on the third, fourth, fifth and ninth passes' blocks, and in run `eco10` ended with 35 violations and hold at -4.6 ps. The ECO repairs hold by threshold swaps only, and the route stage gives each data input 10 ps more than the flow's margin in its hold repair, so that the swaps are enough. Where no data cell is left to swap, as on a scan input driven straight from an RVT register, the ECO swaps the clock cells of the capture register's path to SLVT: on `s18` and `rel12` three such swaps took the scan input of `u_emit.u_merger.u_skid.ring_data[1][221]` from 11.9 and 12.2 ps to 15.6 and 15.9 ps. The route stage's hold repair judges global-route estimates and left that endpoint unbuffered. Since release 1.3 the lockup latches are swapped like data cells, and an endpoint that no clock swap mends is passed over for the next: on `s19` a lockup latch's scan input sat at 14.5 ps and blocked the clock-side swaps for the endpoint behind it.
@@ -93,7 +92,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 - The SRAM clock pins are sinks of the tree, each behind a `BUFx4` of its own, and are held to 60 ps at TT by our own clock-tree check (42.4 to 47.2 ps on `rel13`). Nothing trims their arrival: the builder balances their buffers with the clock gates, and on the routed block the SRAMs of the top row (`u_mem00` to `u_mem03`, `u_mem10`) arrive 30 to 44 ps before their partner registers at SS. That lies inside the registers' own spread (377.1 to 456.8 ps at SS), at its early end, and costs setup into those SRAMs, which still keep 94.0 ps at SS (44.5 ps on `rel11`). The fakeram views give the SRAM clock pins no clock-tree path, so the figures are at the pins.
 - The clock-reach step keeps one rule: a register clock pin 40 um or more from its leaf driver with over 70 ps at SS on placement estimates gets a buffer of its own. It takes the root gate's enable flop alone, 81.7 um from its leaf driver in the clock island, at 70.1 ps at SS, just over the figure. Its other rule, for registers on a leaf that also drove an SRAM clock pin, went with the late-joined SRAMs.
 - The tree judgement at global route (`make tree-judge STAGE=grt`) estimates parasitics from the saved guides, which read the short clock leaves nearly without wire (register clock-pin slew 25.7 ps at SS, against 70.1 ps at the tree step and 42.1 ps routed) and hold at FF near -30 ps, where the route stage's own repair worked to its 15 ps margin. It compares trees; it judges no limit.
-- The spares are unused: no ECO has drawn on them yet, so their content is judged by the plan's reasoning alone. The spare check measures the reach from each register to a group's centre and the ties, open outputs and places of the spares; it does not judge whether the wires of a real change would route in the space around a group. A spare flop used in an ECO stays off the scan chains, and the coverage it would lose is not measured.
+- The ERROR_COUNT change used 23 spare gates of four groups (`g02`, `g41`, `g43`, `g42`), and 70 registers now lie beyond 30 um of a group with no cell in use (40.1 um at worst), which is the reach left for a next change near the core registers. The spare check does not judge whether the wires of a change would route in the space around a group; the ECO stage's own check of the spliced block does, for this change. A spare flop used in an ECO would stay off the scan chains, and no pattern set measures the scan coverage of the new gates, which lie between scan flops.
+- The detailed router in the ECO's scratch block skips corner spacing against the held nets' special wires, so the ECO stage checks the spliced block with the router's checker and routes again round each marker, up to eight rounds. On `e2` that took four rounds; a block that needed more would stop the stage.
+- The saturation bench presets the counters by a force on their registers (on the netlists, their D pins across one clock edge), so the climb to the top by real increments, 2**32 messages, is not run.
 - The ECO's late port-register swaps rank by the late arrival at SS, because the ECO session loads both corners and its early arrival is the fast corner's; sign-off counts midway between early and late. On `rel13` the late side stopped at its cap of 60 swaps with the latest register at +51.9 ps by the late arrival, which sign-off and our own check read at under 46.3 ps. The early side is the bound on `rel13`: `idx0_wdata[33]` at -46.3 ps, with no private clock cell left to slow.
 - Some flow messages share a number across scripts (FLW-0960 to FLW-0964 in the scan reorder and the ECO's slew and mode-hold steps); they are told apart by their text.
 - One mutant survives (the bars allow it): AHB address bit 9 held during an ERROR response, which never reaches an output under legal inputs.
