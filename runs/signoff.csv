@@ -23,3 +23,27 @@ jihlava_psr,setup_slack_ns,0.030276
 jihlava_psr,synth_cells,51900
 jihlava_psr,timed_endpoints,77251
 jihlava_psr,wire_length_um,503809
+jihlava_psr_eco,bench_bist_end_ns,12724
+jihlava_psr_eco,bench_bist_start_ns,10189
+jihlava_psr_eco,bench_idle_end_ns,11144
+jihlava_psr_eco,bench_idle_start_ns,8144
+jihlava_psr_eco,bench_message_interval_cycles,345
+jihlava_psr_eco,bench_peak_end_ns,9400.5
+jihlava_psr_eco,bench_peak_start_ns,6217.5
+jihlava_psr_eco,bench_steady_end_ns,9209.5
+jihlava_psr_eco,bench_steady_start_ns,7139.5
+jihlava_psr_eco,bench_traffic_end_ns,9400.5
+jihlava_psr_eco,bench_traffic_start_ns,6217.5
+jihlava_psr_eco,cell_area_um2,9907.74
+jihlava_psr_eco,core_area_um2,35407.4
+jihlava_psr_eco,die_area_um2,36241.7
+jihlava_psr_eco,excepted_endpoints,621
+jihlava_psr_eco,exceptions,18
+jihlava_psr_eco,hold_slack_ns,0.015
+jihlava_psr_eco,max_delays_ns,11
+jihlava_psr_eco,period_ns,1
+jihlava_psr_eco,power_mw,78.3029
+jihlava_psr_eco,setup_slack_ns,0.032484
+jihlava_psr_eco,synth_cells,52006
+jihlava_psr_eco,timed_endpoints,77251
+jihlava_psr_eco,wire_length_um,504170

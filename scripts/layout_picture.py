@@ -1,5 +1,6 @@
 # Draws the placed block as a PNG: openroad -python -exit scripts/layout_picture.py ODB PNG [--spares]
-# With --spares the spare cells are drawn in green with a frame round each group, in place of the straps.
+# With --spares the spare cells are drawn in green with a frame round each group, in place of the straps,
+# and the spares that an ECO has put in use in red.
 import re
 import struct
 import sys
@@ -60,9 +61,13 @@ for inst in block.getInsts() if spare_map else []:
         continue
     box = inst.getBBox()
     groups.setdefault(match.group(1), []).append(box)
+    in_use = not inst.getMaster().getName().startswith("TIELO") and any(
+        iterm.isOutputSignal() and iterm.getNet() is not None
+        and any(load.isInputSignal() for load in iterm.getNet().getITerms())
+        for iterm in inst.getITerms())
     for row in range(int(box.yMin() / units * SCALE), min(int(box.yMax() / units * SCALE) + 1, height)):
         for column in range(int(box.xMin() / units * SCALE), min(int(box.xMax() / units * SCALE) + 1, width)):
-            pixels[row][column] = (20, 170, 40)
+            pixels[row][column] = (220, 40, 20) if in_use else (20, 170, 40)
 margin = 1.5 * units
 for boxes in groups.values():
     x0 = max(int((min(box.xMin() for box in boxes) - margin) / units * SCALE), 0)
