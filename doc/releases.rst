@@ -8,7 +8,85 @@ Release 1.4
 
 Release 1.4 is signed off under the release bars. It is release 1.3's block with ``ERROR_COUNT`` held at 0xFFFF_FFFF, changed in the metal and via masks alone on 23 spare gates of groups ``g02``, ``g41``, ``g43`` and ``g42`` (specification, register table; design review, S7). ``MESSAGE_COUNT`` and ``EDIT_COUNT`` keep wrapping. The RTL of release 1.3 stays in ``rtl/``, and the change is the patch in ``eco/``, applied to a copy. One ``make signoff`` builds release 1.3's block from its sources and then the ECO stage on it, and judges both (run record "Release 1.4: ERROR_COUNT saturation in metal alone").
 
-REL14_TABLE
+.. list-table:: Release 1.4
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Block built from
+     - commit 1846525 (RTL, constraints, flow and ECO), in a fresh clone with an empty build folder; release 1.3's block from ``rtl/`` and the flow, then the ECO of ``eco/`` on it
+   * - Release commit
+     - a172a3f, which adds the notes generated from that build to the same sources; the package was collected at this commit
+   * - Build
+     - ``make signoff THREADS=8`` (``ROUTE_THREADS`` 14), 106 min 26 s, exit 0
+   * - Sign-off
+     - changed block, ``signoff/jihlava_psr_eco.toml``: ``--record`` SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS, 30 checks, ``frozen`` and the record check among them; not applicable: antenna, rebuilt, levels, faults. Release 1.3's block from the same build, ``signoff/jihlava_psr.toml``: SIGNOFF PASS, 29 checks
+   * - The change (``frozen``)
+     - cells added 0, removed 0, resized 0, moved 0; 61 nets rerouted; placement, base layers, pins, pin order, outline and clock tree as in release 1.3's routed database from the same build
+   * - Mask layers that differ from release 1.3's GDS
+     - M1, M2, M3, M4, M5, M6, V1, V2, V3, V4, V5 (``make gds-layers``, metal-only check passes)
+   * - Our own checks
+     - all pass in the same ``make signoff``: floorplan, cell mix, spare cells in use and their four bad inputs, clock tree, views, peak power, scan shift, saturation bench and its bad inputs, mask layers and their bad input, four-state, copy limit, idle ratio
+   * - Hand-off package
+     - ``make package RUN=rel14 BUILT=1846525`` at commit a172a3f: 39 files, the spare map with the spares in use among them, and a manifest copied to ``runs/release-1.4.manifest``; ``make check-package`` passes on it, and fails on a copy with one pin of the abstract moved (``make package-fault``)
+
+.. list-table:: Figures of release 1.4
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4
+     - Release 1.3
+   * - ``ERROR_COUNT`` at its top (our own saturation bench)
+     - held at 0xFFFF_FFFF, ``MESSAGE_COUNT`` and ``EDIT_COUNT`` wrap
+     - held, on the ECO's RTL, its synthesis and the changed block's netlist
+     - wraps (the bench fails)
+   * - Setup in func and mbist at SS
+     - no violation
+     - +32.5 ps, on the new path through the spares
+     - +30.3 ps (+34.9 ps on its rebuild in ``rel14``)
+   * - Hold in func, shift and mbist
+     - no violation, 15 ps of margin asked for
+     - +15.0 ps at FF in every mode, +23.9 ps at TT, +30.5 ps at SS
+     - +15.0, +17.6, +17.9 ps
+   * - Port registers from the mean clock arrival
+     - 50 ps
+     - 45.7 ps at SS, 31.5 ps at TT
+     - 46.3 and 32.0 ps
+   * - Register clock-pin slew at TT
+     - 60 ps
+     - 28.6 ps
+     - 28.4 ps
+   * - Spare cells (our own check)
+     - every register within 30 um of a group
+     - 28.2 um as inserted; 23 spares in use, 70 registers beyond 30 um of a group with no cell in use
+     - 28.2 um, none in use
+   * - Static IR drop at peak
+     - 2.4% (3% at 1.25 times peak)
+     - 1.56% VDD, 1.98% VSS; BIST part 1.50% and 1.91%
+     - the same
+   * - Power at peak, TT (estimate)
+     - the larger of traffic and BIST
+     - traffic 78.30 mW, BIST 71.29 mW
+     - 78.31 and 71.29 mW
+   * - Idle to full-load cell power
+     - 15%
+     - 1.7%
+     - 1.7%
+   * - Models against the block
+     - 10 ps functional, 30 ps scan
+     - 9.0 ps and 13.5 ps at SS
+     - 9.0 and 13.5 ps
+
+The release 1.3 figures of setup and hold at TT and SS are those of ``rel13``. Its rebuild in ``rel14`` gave +34.9 ps of setup, and hold of +23.9 ps at TT and +30.4 ps at SS, since the detailed router is not repeatable here. The change costs 2.4 ps of setup against that rebuild, and holds the rest.
+
+What stays open in release 1.4:
+
+- The bench presets the counters by a force on their registers, so the climb to the top by real increments is not run. The scan coverage of the new gates is not measured.
+- 70 registers near the core registers now lie beyond 30 um of a group with every spare free (40.1 um at worst).
+- The ECO stage's route relies on its own check of the spliced block and on routing rounds round the markers, because the router in the scratch block does not judge corner spacing against the held wires.
+- Nothing trims the SRAM clock arrival, and the detailed router is not repeatable at a fixed thread count (README, Open items).
+- DRC is sampled on 77 of 384 windows. ASAP7 has no LVS deck and no antenna rules. The SRAM views are typical only, so every path, power figure and drop that involves a macro is an estimate.
 
 Release 1.3
 -----------

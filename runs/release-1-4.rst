@@ -95,16 +95,52 @@ Our own checks on ``e1`` passed: the spare check with the 23 spares in use and i
 The release build
 -----------------
 
-RELEASE_BUILD
+Commit 1846525 was built in a fresh clone with an empty build folder by one ``make signoff THREADS=8`` (run ``rel14``), not stopped: 106 min 26 s, exit 0. An earlier start of commit 114faa1 under the same name was stopped at its global route once ``e1`` had shown the corner-spacing markers. Release 1.3's block was built again from its sources: GDS at 46 min, the detailed route in 17 min 17 s at 14 threads (14,994 markers after the first pass, 0 at the end), and its ECO stage ended at setup +35.0 ps and hold +15.0 ps. The ECO of release 1.4 followed, 23 spare gates in the same four groups, and its check and route rounds left 13, 3, 1 and 0 markers on the changed nets. The changed block's GDS was written at 58 min, and the patched RTL's synthesis a minute later.
+
+.. code-block:: text
+
+   SIGNOFF PASS jihlava_psr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jihlava_psr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   slack	max	setup	0	0.032484	u_core_regs.error_count[31]$_SDFFCE_PN0P_/D	u_core_regs.error_count[17]$_SDFFCE_PN0P_/QN
+   clocks: port_skew/func/SS/clk_core 0.045659 ns (at most 0.05), idx0_wdata[33]$_DFF_P_/CLK at 0.3784, mean 0.424; 0 of 749 port registers over
+
+The first line is release 1.3's block under its own configuration, the record check among its 29 (against release 1.3's rows of ``runs/signoff.csv``). The second is the changed block under the ECO's configuration with ``--record``, which wrote its rows. The changed block's worst setup path is the new one, through the spares, at +32.5 ps; release 1.3's block from the same build had +34.9 ps on ``edit_valid`` to ``u_slot_control.balance[1]``, and the path that the flag now joins had +189.9 ps there. Hold is +15.0 ps at FF in func, shift and mbist, +23.9 ps at TT and +30.5 ps at SS.
+
+Every one of our own checks passed in the same ``make signoff``, on the changed block: the floorplan check (53.0% without the spares, 53.33% with them), cell mix (5.7% SLVT), the spare check (23 spares in use, each on the nets that the ECO's mapping names, every spare where the insertion put it, every register within 28.2 um of a group as inserted, and within 40.1 um of a group with no cell in use, 70 registers beyond 30 um) and its four bad inputs, the saturation bench on the patched RTL, its synthesis and the changed block's netlist, and on release 1.3's RTL and routed netlist, which fail as they must (``ERROR_COUNT reads 00000002, expected ffffffff``), the mask layers and their bad input, the clock tree (port registers -45.7 ps at SS, SRAM clock-pin slew 42.4 to 47.2 ps at TT), views (9.0 ps and 13.5 ps at SS), peak power (traffic 78.30 mW, BIST 71.29 mW with 1.50% and 1.91% of drop), scan shift, four-state and copy limit on the patched RTL, and idle ratio (1.7%). ``make release`` on the same build gave SIGNOFF PASS with 30 checks, ``frozen`` and the record check among them.
+
+``make notes RUN=rel14 BUILT=1846525`` wrote the notes' tables, the drop map and the spare map from that build; the spare map now marks the 23 spares in use in red. They were committed as a172a3f, which changes no stage input. ``make package RUN=rel14 BUILT=1846525`` at that commit collected 39 files (``runs/release-1.4.manifest``); ``make check-package`` passed on them, and ``make package-fault`` was caught. A first ``make release`` beside ``make notes`` in the same build stopped at once on a stamp file that both rewrote, and was run again alone.
 
 What changed, and what did not
 ------------------------------
 
-FROZEN_FIGURES
+Sign-off's ``frozen`` check compares the changed block with release 1.3's routed database from the same build, and keeps placement, base layers, pins, pin order, outline and clock tree:
+
+.. list-table:: The change against release 1.3's block (run ``rel14``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added, removed, resized, moved (``frozen``; goals of 0)
+     - 0, 0, 0, 0
+   * - Nets rerouted (``frozen``)
+     - 61: the 32 counter outputs, ``message_error``'s, the chain head's output, the four groups' tie nets and 23 new nets
+   * - Spare gates in use
+     - 23 of 810 gates, in groups ``g41``, ``g02``, ``g43`` and ``g42``
+   * - Mask layers that differ between the two GDS files (``make gds-layers``)
+     - M1, M2, M3, M4, M5, M6 and V1, V2, V3, V4, V5; every base layer, V0 and M7 to M9 the same
+   * - Wire length (sign-off)
+     - 504,170 um against 503,772 um
+   * - Setup at SS, func and mbist; hold at FF
+     - +32.5 ps against +34.9 ps; +15.0 ps on both
+   * - Power at peak (traffic, TT), static drop
+     - 78.30 mW on both; 1.56% VDD and 1.98% VSS on both
+
+The mask layers come from ``scripts/gds_layers.py``, which compares the two GDS files layer by layer, with a flat XOR in tiles and the labels apart, names each layer from the kit's layer map, and fails with ``--metal-only`` if any layer other than M1 to M9 and V0 to V8 differs. ``make gds-layers-fault`` shows it failing on a copy of release 1.3's GDS with one cell moved by a site (13 base layers named). A metal-only ECO of this block is therefore ordered as eleven masks, M1 to M6 and V1 to V5.
 
 Not checked
 -----------
 
 - The scan coverage of the new gates is not measured. They sit between scan flops, so the chains reach them, but no pattern set was run.
 - The bench's preset of the counters is a force on the registers (their D pins on the netlists), so the climb to the top by real increments is not run; that takes 2**32 messages.
-- The trials' figures come from OpenSTA on the flow's extraction, not from sign-off; sign-off judged only the release build and ``e1``.
+- The trials' figures come from OpenSTA on the flow's extraction, not from sign-off; sign-off judged ``e1``, ``e2`` (in part) and the release build.
+- DRC runs on 77 of the die's 384 windows. They include the changed area, where ``e1``'s markers were found.

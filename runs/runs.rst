@@ -672,3 +672,21 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing and DRC pass (sign-off); clocks, slack, electrical and frozen pass; 61 nets rerouted
      - 9,908
      - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - rel14: commit 1846525 in a fresh clone from an empty build folder, make signoff (SIGNOFF PASS on both blocks)
+     - GDS of release 1.3's block and of the changed block
+     - +32.5 (sign-off, func and mbist, changed block); +34.9 (release 1.3's block)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - 0 (global route)
+     - routing, DRC and LVS pass; detailed route 0 violations (14,994 after the first pass, 17 min 17 s); ECO rounds 13, 3, 1, 0 markers; frozen: 0 cells added, removed, resized or moved, 61 nets rerouted
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - rel14, release bars: signoff --release of the ECO's configuration on the same build (SIGNOFF PASS, 30 checks)
+     - sign-off
+     - +32.5 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - -
+     - routing, DRC and LVS pass; frozen and the record check pass
+     - 9,908
+     - Release 1.4: ERROR_COUNT saturation in metal alone

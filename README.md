@@ -1,51 +1,56 @@
 # Jihlava-PSR
 
-Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C). The present release is release 1.4, commit REL14_COMMIT: release 1.3's block with `ERROR_COUNT` held at its top, changed in metal alone on the spare cells, and signed off under the release bars. The release notes ("Jihlava-PSR releases") record it and releases 1.3, 1.2, 1.1 and 1.0.
+Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C). The present release is release 1.4, commit a172a3f: release 1.3's block with `ERROR_COUNT` held at its top, changed in metal alone on the spare cells, and signed off under the release bars. The release notes ("Jihlava-PSR releases") record it and releases 1.3, 1.2, 1.1 and 1.0.
 
 ![Routed layout](runs/routed.png)
 
-**Release 1.4, SIGNOFF PASS under the release bars.** The present release is commit REL14_COMMIT, whose RTL, constraints, flow and ECO are those of commit 1846525. `ERROR_COUNT` now stops at 0xFFFF_FFFF, while `MESSAGE_COUNT` and `EDIT_COUNT` keep wrapping (specification, register table; design review, S7). The change was made as a block after tape-out would get it: release 1.3's routed block, built again from its own sources in the same `make signoff`, changed in the metal and via masks alone on 23 of its spare cells (run record "Release 1.4: ERROR_COUNT saturation in metal alone"). Commit 1846525 was built by one `make signoff THREADS=8` from an empty build folder in a fresh clone (run `rel14`). REL14_SIGNOFF
+**Release 1.4, SIGNOFF PASS under the release bars.** The present release is commit a172a3f, whose RTL, constraints, flow and ECO are those of commit 1846525. `ERROR_COUNT` now stops at 0xFFFF_FFFF, while `MESSAGE_COUNT` and `EDIT_COUNT` keep wrapping (specification, register table; design review, S7). The change was made as a block after tape-out would get it: release 1.3's routed block, built again from its own sources in the same `make signoff`, changed in the metal and via masks alone on 23 of its spare cells (run record "Release 1.4: ERROR_COUNT saturation in metal alone"). Commit 1846525 was built by one `make signoff THREADS=8` from an empty build folder in a fresh clone (run `rel14`). Its sign-off of the changed block, `signoff run signoff/jihlava_psr_eco.toml --record`, gave **SIGNOFF PASS: 29 checks pass**, `frozen` among them, with an empty `signoff/pending`; release 1.3's block from the same build gave SIGNOFF PASS with 29 checks under its own configuration, and every one of our own checks in the same `make signoff` passed. `make release` (`signoff run signoff/jihlava_psr_eco.toml --release`) on the same build then gave **SIGNOFF PASS: 30 checks pass**, the record check among them. The hand-off tables of the integration notes and the power note, the drop map, the spare map and the package manifest were generated from that build, and committed as a172a3f.
 
-REL14_BULLETS
+- Closed: setup +32.5 ps in func and mbist at SS, on the new path through the spares (release 1.3's block from the same build: +34.9 ps); hold +15.0 ps at worst in func, shift and mbist at FF (the 15 ps margin asked for), +23.9 ps at TT and +30.5 ps at SS; port registers within 45.7 ps of the mean clock arrival at SS (limit 50); register clock-pin slew at most 28.6 ps at TT (limit 60); slew, capacitance and fanout; static IR drop at peak (1.56% VDD, 1.98% VSS against 2.4%); routing, DRC, LVS, the RTL match and equivalence against the patched RTL, crossings, the bench on RTL and on both netlists, coverage and mutants on the patched RTL, the die area goal; the `frozen` check against release 1.3's routed database from the same build (no cell added, removed, resized or moved; placement, base layers, pins, pin order, outline and clock tree kept; 61 nets rerouted); and our own floorplan, SLVT share, spare, clock-tree, views, peak-power, scan-shift, saturation, mask-layer, four-state, copy-limit and idle-ratio checks.
+- The change: 23 spare gates of groups `g02`, `g41`, `g43` and `g42` detect all ones on the counter's inverted outputs and gate the increment, joined after the OR5 that heads the counter's carry chain. The mask layers that differ from release 1.3's GDS are M1 to M6 and V1 to V5. The saturation bench holds `ERROR_COUNT` at 0xFFFF_FFFF, sees every one of the 32 bits in the detect, and fails on release 1.3's RTL and routed netlist.
+- The whole `make signoff` took 106 min 26 s: release 1.3's block to GDS in 46 min (detailed route 17 min 17 s on 14 threads), the ECO stage with four check and route rounds (13, 3, 1 and 0 markers on the changed nets) and the changed block's GDS by 58 min, then both sign-offs and our own checks.
+- Release 1.3's block stays buildable from this checkout (`make final`), and was built again in `rel14`. A rebuild gives a block that differs in detail, because the detailed router is not repeatable here (14,994 markers after the first pass in `rel14`, 14,768 in `rel13`), so the ECO's check and route rounds run on every build.
 
 ## RTL freeze
 
-The RTL was frozen at commit 99a4a5e. It has changed twice since. The first change, at commit 4b2c9b9, came from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). The second change, at commits 797777a and 7701571, came from the BIST part of our own peak check: in BIST the macros' write data now hold the write value of the current March element, and the comparators' read background that of the element, so both change only between elements (power note, Static IR drop). The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on it, and releases 1.1, 1.2 and 1.3 are routed from it (run records "Release 1.1: one make signoff from an empty build folder", "Release 1.2: SRAM clock pins as sinks of the tree" and "Release 1.3: spare cells"). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 99a4a5e. It has changed twice since. The first change, at commit 4b2c9b9, came from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). The second change, at commits 797777a and 7701571, came from the BIST part of our own peak check: in BIST the macros' write data now hold the write value of the current March element, and the comparators' read background that of the element, so both change only between elements (power note, Static IR drop). The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on it, and releases 1.1, 1.2 and 1.3 are routed from it (run records "Release 1.1: one make signoff from an empty build folder", "Release 1.2: SRAM clock pins as sinks of the tree" and "Release 1.3: spare cells"). A later RTL change needs a reason from a report, a review or a failing test. Release 1.4 leaves `rtl/` as it was, since its change is made after tape-out: `ERROR_COUNT` stops at its top (design review, S7), and the change is the patch `eco/error_count_saturation.patch`, which `make` applies to a copy. The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on the patched copy (run `rel14`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Check in `make signoff` | Run | Commit |
 |---|---|---|---|---|---|
-| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | sign-off bench and goals | `rel13` | f6fb7b2 |
-| Bench runs on RTL | all pass | 17 of 17 items | sign-off bench | `rel13` | f6fb7b2 |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | sign-off mutants | `rel13` | f6fb7b2 |
-| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | sign-off coverage | `rel13` | f6fb7b2 |
-| Bench runs on the synthesized and final netlists, MBIST on every macro through TAP and AHB-Lite, and a fault flagged in each | all pass | 24 of 24; BIST on the final netlist is `final/test=mbist` (all 11 pass, read through TAP and AHB-Lite) and `final/test=mbist_fail` (each macro in turn gets a stuck read bit and is flagged alone) | sign-off gatesim | `rel13` | f6fb7b2 |
-| Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | `rel13` | f6fb7b2 |
-| Scan shift through all 32 chains of the final netlist | every bit | every bit of all 32 chains, 0 mismatches; 91 flops off the chains, 45 of them the spares (46 in release 1.2, none spare) | `make scan-shift` | `rel13` | f6fb7b2 |
-| Utilization at the outline | 53% | 53.0% placed without the spares (cells, taps and macros over the core), 53.33% with them; 58.2% routed with them (sign-off figure) | `make check-floorplan`, sign-off size | `rel13` | f6fb7b2 |
-| Die area (goal at RTL freeze) | 36,230 to 36,250 um2 | 36,242 um2 (232.632 x 155.790 um) | sign-off goals | `rel13` | f6fb7b2 |
-| Cells, buffers and ties aside | at most 96,000, twice the planned 48,000 | 47,877 after synthesis (the figure `synth_cells` reads 51,900); the routed block holds 64,206 standard cells without the spares and 65,106 with them, taps aside (our own count) | sign-off size, `make cell-mix` | `rel13` | f6fb7b2 |
-| Spare cells (our own check) | every placed register within 30 um of a complete group; inputs tied, outputs open, places as inserted, off the chains and trees | 45 groups, 900 cells, 101.0 um2; 12,651 registers (flops, latches and clock gates), the farthest 28.2 um from a group's centre; fails on a copy with group g05 removed (84 registers beyond 30 um) and on one with a spare's output read (`make spare-fault`) | `make spare-check`, `make spare-fault` | `rel13` | f6fb7b2 |
-| SLVT share of cells | at most 35% | 5.7% of cells, 3.8% of cell area | `make cell-mix` | `rel13` | f6fb7b2 |
-| Setup in func and mbist at SS | no violation | +30.3 ps (shift +2,495 ps) | sign-off slack, runs/worst-paths.rst | `rel13` | f6fb7b2 |
-| Hold in func, shift and mbist at SS, TT and FF, with a 15 ps margin asked for | no violation | +15.0 ps at FF in every mode; +17.6 ps at TT, +17.9 ps at SS | sign-off slack, runs/worst-paths.rst | `rel13` | f6fb7b2 |
-| Port registers within 50 ps of the mean clock arrival | every corner | 46.3 ps at SS (`idx0_wdata[33]`, early), 32.0 ps at TT, sign-off and our own check alike, over the same 749 registers | sign-off clocks, `make clock-tree` | `rel13` | f6fb7b2 |
-| Clock-pin slew at TT | at most 60 ps | 28.4 ps (sign-off and our own check), 0 of 11,383 pins over | sign-off clocks, `make clock-tree` | `rel13` | f6fb7b2 |
-| SRAM clock-pin slew at TT (our own check) | at most 60 ps, the register pins' limit | 42.4 to 47.2 ps; 63.8 to 68.9 ps at SS and 31.2 to 35.9 ps at FF, where no limit applies | `make clock-tree` | `rel13` | f6fb7b2 |
-| SRAM clock arrival against the registers' mean (our own check) | no limit of its own | -40.5 to +23.4 ps at SS, -24.1 to +9.0 ps at FF; against each SRAM's partner registers -44.1 to +23.6 ps at SS | `make clock-tree` | `rel13` | f6fb7b2 |
-| Clock tree at SS (our own check) | no limit of its own | mean insertion 423.7 ps, skew 79.7 ps (44.7 ps from 5% to 95%) | `make clock-tree` | `rel13` | f6fb7b2 |
-| Data slew, capacitance and fanout | Liberty's limits | worst slew 292.7 ps at SS (limit 320), capacitance 15.9 fF at FF (limit 23.0), fanout 32 (limit 32) | sign-off electrical | `rel13` | f6fb7b2 |
-| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 1.56% VDD, 1.98% VSS at peak (sign-off, traffic part); BIST part 1.50% and 1.91% (our own peak check) | sign-off ir, `make power-peak` | `rel13` | f6fb7b2 |
-| Power at peak (estimate, SRAMs at their stated figures) | the larger of traffic and BIST | traffic 78.31 mW (sign-off power); BIST 71.29 mW | sign-off power, `make power-peak` | `rel13` | f6fb7b2 |
-| Leakage of the spares (estimate, Liberty) | no limit of its own | 0.19 uW at TT, 1.97 uW at SS, 0.2% of the standard cells' leakage | `make spare-check` | `rel13` | f6fb7b2 |
-| Idle to full-load cell power, TT, from the bench's idle and sustained runs | at most 15% | 1.7% (idle 0.319 mW, sustained 19.298 mW) | `make idle-ratio` | `rel13` | f6fb7b2 |
-| Copy latency from buffer read to output | 8 cycles | within 8; the check fails on a merger 9 or 10 cycles late and on an age counter too narrow for COPY_LATENCY | `make copy-limit` | `rel13` | f6fb7b2 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC: 258 rules on 77 of 384 windows, LVS by connectivity) | sign-off drc, lvs | `rel13` | f6fb7b2 |
-| Hand-off views read back | every view loads, models within 10 ps (functional) and 30 ps (scan) of the block | pass (9.0 ps and 13.5 ps at SS) | `make check-views` | `rel13` | f6fb7b2 |
-| Hand-off package held to its manifest, views read back as collected | every file as listed, views as above | pass, 39 files; fails on a copy with one pin moved (`make package-fault`) | `make check-package` | `rel13` | package of 318b85c |
-
-Every figure comes from run `rel13`, commit f6fb7b2 built from an empty build folder in a fresh clone and checked by one `make signoff THREADS=8` (run record "Release 1.3: spare cells"). Its sign-off run gave SIGNOFF PASS and wrote `runs/signoff.csv`, and every one of our own checks in it ran on that block. The worst paths of each mode are in `runs/worst-paths.rst`, the routed picture above is of that block, and `runs/spare-map.png` marks its spare groups.
+| Message interval, 4 KB, 128 fields, 16 edits | at most 400 cycles | 345 cycles | sign-off bench and goals | `rel14` | 1846525 |
+| Bench runs on RTL | all pass | 17 of 17 items | sign-off bench | `rel14` | 1846525 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 on the ECO's RTL; the survivor (AHB address bit 9 during an ERROR response) never reaches an output under legal inputs | sign-off mutants | `rel14` | 1846525 |
+| Line and branch coverage, in CI | 90% each | 98.4% lines, 98.2% branches | sign-off coverage | `rel14` | 1846525 |
+| Bench runs on the synthesized and final netlists, MBIST on every macro through TAP and AHB-Lite, and a fault flagged in each | all pass | 24 of 24; BIST on the final netlist is `final/test=mbist` (all 11 pass, read through TAP and AHB-Lite) and `final/test=mbist_fail` (each macro in turn gets a stuck read bit and is flagged alone) | sign-off gatesim | `rel14` | 1846525 |
+| Control outputs known after reset (Icarus) | none unknown | none unknown | `make fourstate` | `rel14` | 1846525 |
+| Scan shift through all 32 chains of the final netlist | every bit | every bit of all 32 chains, 0 mismatches; 91 flops off the chains, 45 of them the spares (46 in release 1.2, none spare) | `make scan-shift` | `rel14` | 1846525 |
+| Utilization at the outline | 53% | 53.0% placed without the spares (cells, taps and macros over the core), 53.33% with them; 58.2% routed with them (sign-off figure) | `make check-floorplan`, sign-off size | `rel14` | 1846525 |
+| Die area (goal at RTL freeze) | 36,230 to 36,250 um2 | 36,242 um2 (232.632 x 155.790 um) | sign-off goals | `rel14` | 1846525 |
+| Cells, buffers and ties aside | at most 96,000, twice the planned 48,000 | 47,935 after the ECO's synthesis (the figure `synth_cells` reads 52,006; release 1.3's 47,877 and 51,900); the routed block holds 64,206 standard cells without the spares and 65,106 with them, taps aside (our own count) | sign-off size, `make cell-mix` | `rel14` | 1846525 |
+| Spare cells (our own check) | every placed register within 30 um of a complete group; inputs tied, outputs open, places as inserted, off the chains and trees | 45 groups, 900 cells, 101.0 um2; 12,651 registers (flops, latches and clock gates), the farthest 28.2 um from a group's centre as inserted; 23 spares in use by the ECO, each on the nets of its mapping, and 70 registers beyond 30 um of a group with no cell in use (40.1 um at worst); fails on a copy with group g05 removed (84 registers beyond 30 um), on one with a spare's output read, on the changed block checked as if no spare were in use and with a mapping that names a wrong net (`make spare-fault`, `make spare-fault-eco`) | `make spare-check`, `make spare-fault`, `make spare-fault-eco` | `rel14` | 1846525 |
+| SLVT share of cells | at most 35% | 5.7% of cells, 3.8% of cell area | `make cell-mix` | `rel14` | 1846525 |
+| Setup in func and mbist at SS | no violation | +32.5 ps, on the new path through the spares (`error_count[17]` to `error_count[31]`); release 1.3's block from the same build +34.9 ps (shift +2,497 ps) | sign-off slack, runs/worst-paths.rst | `rel14` | 1846525 |
+| Hold in func, shift and mbist at SS, TT and FF, with a 15 ps margin asked for | no violation | +15.0 ps at FF in every mode; +23.9 ps at TT, +30.5 ps at SS | sign-off slack, runs/worst-paths.rst | `rel14` | 1846525 |
+| Port registers within 50 ps of the mean clock arrival | every corner | 45.7 ps at SS (`idx0_wdata[33]`, early), 31.5 ps at TT, sign-off and our own check alike, over the same 749 registers | sign-off clocks, `make clock-tree` | `rel14` | 1846525 |
+| Clock-pin slew at TT | at most 60 ps | 28.6 ps (sign-off), 0 of 11,383 pins over | sign-off clocks, `make clock-tree` | `rel14` | 1846525 |
+| SRAM clock-pin slew at TT (our own check) | at most 60 ps, the register pins' limit | 42.4 to 47.2 ps; 63.9 to 68.9 ps at SS and 31.2 to 35.9 ps at FF, where no limit applies | `make clock-tree` | `rel14` | 1846525 |
+| SRAM clock arrival against the registers' mean (our own check) | no limit of its own | -39.5 to +23.5 ps at SS, -23.6 to +9.1 ps at FF; against each SRAM's partner registers -42.9 to +23.7 ps at SS | `make clock-tree` | `rel14` | 1846525 |
+| Clock tree at SS (our own check) | no limit of its own | mean insertion 424.0 ps, skew 79.1 ps (44.2 ps from 5% to 95%) | `make clock-tree` | `rel14` | 1846525 |
+| Data slew, capacitance and fanout | Liberty's limits | worst slew 0.29 ns at SS (limit 320 ps), capacitance 15.45 fF at FF (limit 23.0), fanout 32 (limit 32) | sign-off electrical | `rel14` | 1846525 |
+| Static IR drop at 1.25 times peak | at most 3% (2.4% at peak) | 1.56% VDD, 1.98% VSS at peak (sign-off, traffic part); BIST part 1.50% and 1.91% (our own peak check) | sign-off ir, `make power-peak` | `rel14` | 1846525 |
+| Power at peak (estimate, SRAMs at their stated figures) | the larger of traffic and BIST | traffic 78.30 mW (sign-off power); BIST 71.29 mW | sign-off power, `make power-peak` | `rel14` | 1846525 |
+| Leakage of the spares (estimate, Liberty) | no limit of its own | 0.19 uW at TT, 1.97 uW at SS, 0.2% of the standard cells' leakage | `make spare-check` | `rel14` | 1846525 |
+| Idle to full-load cell power, TT, from the bench's idle and sustained runs | at most 15% | 1.7% (idle 0.319 mW, sustained 19.296 mW) | `make idle-ratio` | `rel14` | 1846525 |
+| Copy latency from buffer read to output | 8 cycles | within 8; the check fails on a merger 9 or 10 cycles late and on an age counter too narrow for COPY_LATENCY | `make copy-limit` | `rel14` | 1846525 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC: 258 rules on 77 of 384 windows, LVS by connectivity) | sign-off drc, lvs | `rel14` | 1846525 |
+| Hand-off views read back | every view loads, models within 10 ps (functional) and 30 ps (scan) of the block | pass (9.0 ps and 13.5 ps at SS) | `make check-views` | `rel14` | 1846525 |
+| Hand-off package held to its manifest, views read back as collected | every file as listed, views as above | pass, 39 files; fails on a copy with one pin moved (`make package-fault`) | `make check-package` | `rel14` | package of a172a3f |
+| ERROR_COUNT at its top (our own saturation bench) | held at 0xFFFF_FFFF while MESSAGE_COUNT and EDIT_COUNT wrap, every bit in the detect | pass on the ECO's RTL, its synthesis and the changed block's netlist (32 single-bit presets count, the counter holds at the top, a core reset clears it); fails on release 1.3's RTL and routed netlist (`ERROR_COUNT reads 00000002, expected ffffffff`) | `make saturation`, `make saturation-fault` | `rel14` | 1846525 |
+| Metal-only change against release 1.3's routed block | no cell added, removed, resized or moved; placement, base layers, pins, outline and clock tree kept | 0, 0, 0, 0; 61 nets rerouted; 23 spare gates in use | sign-off frozen and goals | `rel14` | 1846525 |
+| Mask layers that differ between the GDS of release 1.3 and 1.4 (our own check) | metal and via layers only | M1 to M6 and V1 to V5; fails on a copy with one cell moved by a site (13 base layers) | `make gds-layers`, `make gds-layers-fault` | `rel14` | 1846525 |
+Every figure comes from run `rel14`, commit 1846525 built from an empty build folder in a fresh clone and checked by one `make signoff THREADS=8` (run record "Release 1.4: ERROR_COUNT saturation in metal alone"), and is of release 1.4's block unless the row says otherwise. Its sign-off run of the ECO's configuration gave SIGNOFF PASS and wrote its rows of `runs/signoff.csv`, and every one of our own checks in it ran on that block. The worst paths of each mode in `runs/worst-paths.rst` and the routed picture above are of release 1.3's block (run `rel13`): the change adds wires alone, which the picture's scale does not show. `runs/spare-map.png` marks the spare groups of release 1.4's block and the 23 spares in use.
 
 ## Using it
 
