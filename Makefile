@@ -415,3 +415,4 @@ picture: $(RESULTS)/6_final.odb
 	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png
 	convert build/flow/reports/asap7/jihlava_psr/base/final_routing.webp.png -resize 1100x -colors 128 \
 		PNG8:runs/routed.png
+include grade1100/grade.mk
