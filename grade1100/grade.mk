@@ -56,7 +56,7 @@ $(eval $(call grade_stamp,synth,rtl/*.sv constraints/* grade1100/constraints/* f
 $(eval $(call grade_stamp,floorplan,flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
 $(eval $(call grade_stamp,place-global,flow/clock_root.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.json flow/clock_port.tcl flow/checks.tcl flow/layer_rc.tcl))
 $(eval $(call grade_stamp,place,flow/supplies.tcl))
-$(eval $(call grade_stamp,cts,flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
+$(eval $(call grade_stamp,cts,flow/cts_pre.tcl flow/cts_pre_grade.tcl flow/clock_gates.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/clock_port.tcl))
 $(eval $(call grade_stamp,route,flow/config.mk flow/base_config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_reach.tcl,route threads $(ROUTE_THREADS)))
 $(eval $(call grade_stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_edits.tcl flow/eco_clock_slew.tcl flow/eco_mode_hold.tcl flow/eco_slew.tcl flow/layer_rc.tcl,$(G_ECO_SETTINGS)))
 $(eval $(call grade_stamp,final,flow/final.tcl))
@@ -124,5 +124,5 @@ grade-timing:
 	grt) odb=$(GRESULTS)/5_1_grt.odb; spef=global_routing;; \
 	final) odb=$(GRESULTS)/6_final.odb; spef=$(GRESULTS)/6_final.spef;; \
 	esac; \
-	ODB=$$odb SPEF=$$spef GUIDES=$(GRESULTS)/route.guide SDC=grade1100/constraints/func.sdc \
+	ODB=$$odb SPEF=$$spef SDC=grade1100/constraints/func.sdc \
 		OUT=$(GRADE)/timing/$(STAGE).tsv openroad -exit -no_splash scripts/timing_groups.tcl

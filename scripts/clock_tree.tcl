@@ -1,5 +1,5 @@
 # Usage: CORNER=SS|TT|FF ODB=... SPEF=... openroad -exit scripts/clock_tree.tcl
-#        CORNER=... ODB=... PARASITICS=placement|global_routing [GUIDES=route.guide] openroad -exit ...
+#        CORNER=... ODB=... PARASITICS=placement|global_routing openroad -exit ...
 # Insertion delay, skew and clock-pin slew of clk_core on the routed block, at one corner, with the
 # port registers' distance from the mean arrival, and each SRAM clock pin's slew and arrival against
 # the mean and against the registers that it exchanges data with. Fails where the plan's clock
@@ -40,14 +40,22 @@ if {$spef ne ""} {
   set source "extracted parasitics ($spef)"
 } elseif {$parasitics eq "placement" || $parasitics eq "global_routing"} {
   # The flow's own estimates: the platform's layer and wire values, the clock wires on M5 as the
-  # tree step sets them (flow/cts_pre.tcl), and the global route's guides where they are asked for.
+  # tree step sets them (flow/cts_pre.tcl), and at the global route the routes that the database
+  # holds. read_guides is not used: OpenROAD estimates no parasitics from a guide file (GRT-0008), and
+  # with it every global-route figure of this script came from partly unannotated nets.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   source flow/layer_rc.tcl
   set_wire_rc -clock -layer M5
-  if {$parasitics eq "global_routing"} {
-    read_guides $::env(GUIDES)
-  }
   estimate_parasitics -$parasitics
+  if {$parasitics eq "global_routing"} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) partially unannotated} $text -> partly] || $partly > 0} {
+      puts "FAIL: the global route in the database leaves nets partly unannotated: $text"
+      exit 1
+    }
+  }
   set source "$parasitics estimates"
 } else {
   puts "FAIL: give SPEF, or PARASITICS as placement or global_routing"

@@ -10,7 +10,6 @@
 #   CORNER     SS (default), TT or FF
 #   SLACK_BELOW  in ps, default 100
 #   OUT        the TSV of endpoints
-#   GUIDES     with SPEF = global_routing, the route guides
 #   IDEAL      1 for a block without its clock tree: clocks stay ideal
 # Slacks are in the constraints' unit, ps. Any failure to read or time the block ends the run with an error.
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -36,12 +35,21 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram7_256x32} 
 read_db $::env(ODB)
 set parasitics $::env(SPEF)
 if {$parasitics eq "placement"} {
+  # The flow's estimates: the platform's wire values, clock wires on M5 as the tree step sets them.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } elseif {$parasitics eq "global_routing"} {
+  # The routes that the global route's database holds; OpenROAD estimates nothing from a guide file.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  read_guides $::env(GUIDES)
+  set_wire_rc -clock -layer M5
   estimate_parasitics -global_routing
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated} $text -> partly] || $partly > 0} {
+    error "timing_groups: the global route in the database leaves nets partly unannotated: $text"
+  }
 } else {
   read_spef $parasitics
 }
