@@ -89,7 +89,9 @@ $(GRESULTS)/5_1_grt.odb: $(GRESULTS)/4_cts.odb $(GSTAMPS)/route.sha256
 	$(GORFS_LATE) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GSRC)/flow/grt_pre.tcl \
 		POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GSRC)/flow/grt_post.tcl
 
-$(GRESULTS)/5_2_detailed.odb: $(GRESULTS)/5_1_grt.odb
+# Two detailed routes never run side by side (each takes about 28 GB of the 48): under make -j, the
+# grade's waits for release 1.3's.
+$(GRESULTS)/5_2_detailed.odb: $(GRESULTS)/5_1_grt.odb | $(RESULTS)/5_2_detailed.odb
 	$(GORFS_LATE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(GRESULTS)/5_route.odb $@
 
@@ -126,3 +128,160 @@ grade-timing:
 	esac; \
 	ODB=$$odb SPEF=$$spef SDC=grade1100/constraints/func.sdc \
 		OUT=$(GRADE)/timing/$(STAGE).tsv openroad -exit -no_splash scripts/timing_groups.tcl
+
+# SIGN-OFF OF THE GRADE
+# The grade's sign-off configuration, and our own checks on the grade's block, as release 1.4's
+# (see the Makefile's signoff-checks), with the grade's constraints, limits, spare plan and period.
+# grade-checks runs every check whatever an earlier one gave, and fails if any failed.
+GVIEWS := $(GRADE)/views
+GPORT_LIMIT := 45.45
+GPERIOD_NS := 0.909
+
+.PHONY: grade-signoff grade-signoff-run grade-checks grade-check-floorplan grade-cell-mix grade-spare-check \
+	grade-spare-fault grade-clock-tree grade-views grade-check-views grade-grid-tracks grade-power-peak \
+	grade-scan-shift grade-saturation grade-fourstate grade-copy-limit grade-idle-ratio grade-drop-in \
+	grade-drop-in-fault base-inputs base-inputs-fault grade-release
+
+grade-signoff: grade-final
+	$(MAKE) -k grade-signoff-run grade-checks grade-idle-ratio
+
+grade-signoff-run: grade-final
+	signoff run signoff/jihlava_psr_1100.toml --record
+
+grade-release: grade-final
+	signoff run signoff/jihlava_psr_1100.toml --release --out build/signoff/release-1100
+
+grade-checks: grade-final
+	status=0; \
+	for check in grade-check-floorplan grade-cell-mix grade-spare-check grade-spare-fault grade-clock-tree \
+			grade-check-views grade-grid-tracks grade-power-peak grade-scan-shift grade-saturation \
+			grade-fourstate grade-copy-limit grade-drop-in grade-drop-in-fault base-inputs base-inputs-fault; do \
+		$(MAKE) $$check || { echo "CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+grade-check-floorplan: $(GRESULTS)/3_place.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py \
+		--odb $(GRESULTS)/3_place.odb --config $(GSRC)/flow/config.mk
+
+grade-cell-mix: $(GRESULTS)/6_final.odb
+	openroad -python -exit -no_splash scripts/cell_mix.py --odb $(GRESULTS)/6_final.odb
+
+grade-spare-check: $(GRESULTS)/6_final.odb
+	mkdir -p $(GRADE)/spares
+	openroad -python -exit -no_splash scripts/spare_check.py --odb $(GRESULTS)/6_final.odb \
+		--plan grade1100/flow/spares.json --inserted $(GRESULTS)/3_3_place_gp.odb --json $(GRADE)/spares/groups.json
+	for corner in SS TT; do \
+		CORNER=$$corner ODB=$(GRESULTS)/6_final.odb OUT=$(GRADE)/spares/leakage_$$corner.json \
+			openroad -exit -no_splash scripts/spare_leakage.tcl || exit 1; \
+	done
+
+grade-spare-fault: $(GRESULTS)/3_place.odb
+	ODB=$(GRESULTS)/3_place.odb PLAN=grade1100/flow/spares.json scripts/spare_fault.sh
+
+# Sign-off's port window at the grade is 45.45 ps.
+grade-clock-tree: $(GRESULTS)/6_final.odb
+	mkdir -p $(GRADE)/clock_tree
+	status=0; \
+	for corner in SS TT FF; do \
+		CORNER=$$corner ODB=$(GRESULTS)/6_final.odb SPEF=$(GRESULTS)/6_final.spef SDC=grade1100/constraints/func.sdc \
+			PORT_LIMIT=$(GPORT_LIMIT) openroad -exit -no_splash scripts/clock_tree.tcl \
+			>$(GRADE)/clock_tree/$$corner.txt 2>&1 || status=1; \
+		cat $(GRADE)/clock_tree/$$corner.txt; \
+	done; \
+	exit $$status
+
+grade-views: $(GVIEWS)/jihlava_psr.lef
+
+$(GVIEWS)/jihlava_psr.lef: $(GRESULTS)/6_final.odb scripts/views.py flow/views_abstract.tcl flow/views_constraints.tcl \
+		flow/views_model.tcl grade1100/constraints/func.sdc grade1100/constraints/shift.sdc grade1100/constraints/mbist.sdc
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/views.py --results $(GRESULTS) --out $(GVIEWS) --source $(GSRC)
+
+grade-check-views: $(GVIEWS)/jihlava_psr.lef
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_views.py --views $(GVIEWS)
+
+grade-grid-tracks: $(GRESULTS)/2_floorplan.odb
+	openroad -python -exit -no_splash scripts/grid_tracks.py --odb $(GRESULTS)/2_floorplan.odb \
+		--json $(GRADE)/grid_tracks.json
+
+grade-power-peak: $(GRESULTS)/6_final.odb
+	status=0; \
+	for part in traffic bist; do \
+		python3 scripts/power_window.py $$part --config signoff/jihlava_psr_1100.toml \
+			--out $(GRADE)/power/$$part.toml || status=1; \
+		signoff run $(GRADE)/power/$$part.toml --only placement,power,ir --out build/signoff/power-1100-$$part \
+			|| status=1; \
+	done; \
+	python3 scripts/peak_power.py build/signoff/power-1100-traffic build/signoff/power-1100-bist || status=1; \
+	exit $$status
+
+grade-scan-shift: $(GRESULTS)/6_final.odb
+	python3 scripts/scan_shift.py --netlist $(GRESULTS)/6_final.v --out $(GRADE)/scan_shift
+
+# The grade's RTL saturates ERROR_COUNT from synthesis on, so the bench runs on its RTL and both of
+# its netlists.
+grade-saturation: $(GRESULTS)/6_final.odb
+	scripts/saturation.sh $(GSRC)/rtl
+	scripts/saturation.sh $(GRESULTS)/1_2_yosys.v
+	scripts/saturation.sh $(GRESULTS)/6_final.v
+
+grade-fourstate: $(GSRC)/.laid
+	scripts/fourstate.sh $$(python3 -c 'import json; print(" ".join(json.load(open("grade1100/design.json"))["files"]))')
+
+grade-copy-limit: $(GSRC)/.laid
+	scripts/copy_limit.sh $(GSRC)/rtl
+
+grade-idle-ratio: $(GRESULTS)/6_final.odb
+	python3 scripts/idle_ratio.py --netlist $(GRESULTS)/6_final.v --spef $(GRESULTS)/6_final.spef --peak \
+		--out $(GRADE)/idle_ratio --period-ns $(GPERIOD_NS) --sdc grade1100/constraints/func.sdc \
+		--limits signoff/jihlava_psr_1100.limits.toml --flow-config $(GSRC)/flow/config.mk
+
+# DROP-IN
+# The grade's abstract against release 1.4's, pin for pin and strap for strap, and a copy with one pin
+# moved that must fail.
+grade-drop-in: $(GVIEWS)/jihlava_psr.lef $(VIEWS)/jihlava_psr.lef
+	python3 scripts/drop_in.py --reference $(VIEWS) --candidate $(GVIEWS)
+
+grade-drop-in-fault: $(GVIEWS)/jihlava_psr.lef $(VIEWS)/jihlava_psr.lef
+	scripts/drop_in_fault.sh $(VIEWS) $(GVIEWS)
+
+# RELEASE 1.3'S INPUTS
+# Every input that builds release 1.3's block, and so release 1.4, as at release 1.4's build commit.
+base-inputs:
+	python3 scripts/base_inputs.py
+
+base-inputs-fault:
+	scripts/base_inputs_fault.sh
+
+# MAKE SIGNOFF AND CI
+# make signoff builds and signs off the grade, and holds release 1.3's inputs, before release 1.3's and
+# release 1.4's sign-off (the Makefile's signoff recipe). CI adds the grade's function and the checks
+# of its sources.
+signoff: grade-signoff base-inputs base-inputs-fault
+
+.PHONY: grade-ci grade-function
+ci: grade-ci
+
+grade-ci:
+	$(MAKE) base-inputs base-inputs-fault grade-function grade-fourstate grade-copy-limit
+	scripts/saturation.sh $(GSRC)/rtl
+
+grade-function: $(GSRC)/.laid
+	signoff run signoff/jihlava_psr_1100.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-1100
+
+# RELEASE EXCERPTS
+# The worst paths and the routed picture of each block of a release come from that release's build:
+# release 1.4's changed block (the ECO's sign-off run and final report) and the grade's. RUN names the
+# run that built them.
+.PHONY: release-excerpts
+release-excerpts:
+	@test -n "$(RUN)" || { echo "error: give RUN, the run that built the blocks"; exit 1; }
+	python3 scripts/path_excerpts.py --run build/signoff/jihlava_psr_eco --out runs/worst-paths.rst \
+		--title "Worst paths of release 1.4's block, sign-off run of $(RUN)"
+	python3 scripts/path_excerpts.py --run build/signoff/jihlava_psr_1100 --out runs/grade-1100-worst-paths.rst \
+		--title "Worst paths of the speed grade 1100, sign-off run of $(RUN)"
+	convert build/flow/reports/asap7/jihlava_psr/eco/final_routing.webp.png -resize 1100x -colors 128 \
+		PNG8:runs/routed.png
+	convert $(GREPORTS)/final_routing.webp.png -resize 1100x -colors 128 PNG8:runs/grade-1100-routed.png
+
+include grade1100/handoff.mk

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -34,8 +35,16 @@ PIN_PLAN = [
 
 
 def read_settings(path):
+    """Exported settings of a flow configuration, following an include of a file beside it (the speed
+    grade's settings include release 1.3's); a later setting replaces an earlier one."""
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
+        if line.strip().startswith("include"):
+            raise SystemExit(f"check_floorplan: cannot follow {line.strip()!r} in {path}")
         match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

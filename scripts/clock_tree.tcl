@@ -1,4 +1,4 @@
-# Usage: CORNER=SS|TT|FF ODB=... SPEF=... openroad -exit scripts/clock_tree.tcl
+# Usage: CORNER=SS|TT|FF ODB=... SPEF=... [SDC=...] [PORT_LIMIT=ps] openroad -exit scripts/clock_tree.tcl
 #        CORNER=... ODB=... PARASITICS=placement|global_routing openroad -exit ...
 # Insertion delay, skew and clock-pin slew of clk_core on the routed block, at one corner, with the
 # port registers' distance from the mean arrival, and each SRAM clock pin's slew and arrival against
@@ -7,7 +7,10 @@
 # flow's own estimates, with the same figures and the worst slack of the SRAMs' paths.
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set port_limit 50.0
+# Sign-off's port window, 5% of the clk_core period (PORT_LIMIT, in ps, for the speed grade 1100), and
+# the func constraints (SDC).
+set port_limit [expr {[info exists ::env(PORT_LIMIT)] ? $::env(PORT_LIMIT) : 50.0}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set slew_limit 60.0
 
 # LIBRARIES
@@ -63,7 +66,7 @@ if {$spef ne ""} {
 }
 puts "parasitics: $source"
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 

@@ -16,7 +16,7 @@ puts "POWER macros [dict size $macros]"
 
 # CONSTRAINTS
 # The clock tree is in the netlist, so its slews are computed rather than taken as ideal.
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(IDLE_SDC)] ? $::env(IDLE_SDC) : "constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -25,6 +25,9 @@ DEFAULT_OUT = ROOT / "build/idle_ratio"
 FLOW_CONFIG = ROOT / "flow/config.mk"
 POWER_SCRIPT = ROOT / "scripts/idle_power.tcl"
 LIMITS = ROOT / "signoff/jihlava_psr.limits.toml"
+SDC = ROOT / "constraints/func.sdc"
+# The clk_core period of the bench's runs, in ns; the speed grade 1100 gives its own.
+PERIOD_NS = None
 
 COMBINATIONAL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                         "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
@@ -199,6 +202,8 @@ def simulate(binary, out, test, force_clock_on, timeout):
     dump = out / f"{test}.vcd"
     log = out / f"{test}.log"
     command = [str(binary), f"+test={test}", f"+dump={dump}"]
+    if PERIOD_NS is not None:
+        command.append(f"+period_ns={PERIOD_NS}")
     if force_clock_on:
         command.append("+force_clock_on")
     started = time.time()
@@ -210,6 +215,8 @@ def simulate(binary, out, test, force_clock_on, timeout):
         raise CheckError(f"{test} run: {failures[0]}")
     if code != 0 or "BENCH PASS" not in text:
         raise CheckError(f"{test} run did not pass (exit {code}), see {log}")
+    if PERIOD_NS is not None and f"clk_core {PERIOD_NS:.3f} ns" not in text:
+        raise CheckError(f"{test} run did not print clk_core {PERIOD_NS:.3f} ns, the period asked for")
     if force_clock_on and "root clock gate forced open" not in text:
         raise CheckError(f"{test} run: the root gate was not forced open")
 
@@ -228,7 +235,7 @@ def simulate(binary, out, test, force_clock_on, timeout):
         raise CheckError(f"{test} dump starts at {dump_from.group(1)} ns, after the window at {start} ns")
     if not dump.exists():
         raise CheckError(f"{test} run wrote no {dump}")
-    print(f"simulation: {test} window {start:.1f} to {end:.1f} ns ({end - start:.0f} ns), run {seconds:.1f} s")
+    print(f"simulation: {test} at clk_core {PERIOD_NS or 1.0:.3f} ns, window {start:.1f} to {end:.1f} ns ({end - start:.0f} ns), run {seconds:.1f} s")
     return dump, start, end
 
 
@@ -498,8 +505,23 @@ def macro_access(window_file, netlist, stated):
 
 
 # POWER
+def flow_settings(path):
+    """The configuration's text with an included file beside it in place (the speed grade's settings
+    include release 1.3's)."""
+    text = []
+    for line in path.read_text().splitlines():
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            text.append(flow_settings(path.parent / included.group(1)))
+        elif line.strip().startswith("include"):
+            raise CheckError(f"cannot follow {line.strip()!r} in {path}")
+        else:
+            text.append(line)
+    return "\n".join(text)
+
+
 def liberty_files():
-    config = FLOW_CONFIG.read_text()
+    config = flow_settings(FLOW_CONFIG)
     match = re.search(r"^export ASAP7_USE_VT\s*=\s*(.+)$", config, flags=re.M)
     if not match:
         raise CheckError(f"no ASAP7_USE_VT in {FLOW_CONFIG}")
@@ -522,7 +544,8 @@ def start_power(window, netlist_path, spef, libraries, vcd, out):
         stale.unlink()
     environment = dict(os.environ, IDLE_LIBERTY=" ".join(str(path) for path in libraries),
                        IDLE_NETLIST=str(netlist_path), IDLE_SPEF=str(spef or ""), IDLE_VCD=str(vcd),
-                       IDLE_SCOPE="jihlava_psr", IDLE_MACROS=MACRO_PATTERN, IDLE_OUT=str(folder))
+                       IDLE_SCOPE="jihlava_psr", IDLE_MACROS=MACRO_PATTERN, IDLE_OUT=str(folder),
+                       IDLE_SDC=str(SDC))
     log = folder / "sta.log"
     with open(log, "w") as handle:
         process = subprocess.Popen(["sta", "-no_splash", "-exit", str(POWER_SCRIPT)], cwd=ROOT, env=environment,
@@ -599,7 +622,14 @@ def main():
     parser.add_argument("--build-timeout", type=int, default=BUILD_TIMEOUT, help="seconds for the model's build")
     parser.add_argument("--peak", action="store_true",
                         help="also measure the traffic part of the peak test, for the power note")
+    parser.add_argument("--period-ns", type=float, help="clk_core period of the bench's runs (default: the bench's)")
+    parser.add_argument("--sdc", type=Path, default=SDC, help="func constraints of the power runs")
+    parser.add_argument("--limits", type=Path, default=LIMITS, help="limits file with the stated macro power")
+    parser.add_argument("--flow-config", type=Path, default=FLOW_CONFIG, help="flow settings naming the thresholds")
     arguments = parser.parse_args()
+    global PERIOD_NS, SDC, LIMITS, FLOW_CONFIG
+    PERIOD_NS, SDC, LIMITS, FLOW_CONFIG = (arguments.period_ns, arguments.sdc.resolve(), arguments.limits.resolve(),
+                                           arguments.flow_config.resolve())
 
     started = time.time()
     out = arguments.out.resolve()

@@ -5,12 +5,14 @@
 # no spare were in use, and a mapping with one input moved to another net.
 set -u
 odb=${ODB:?give ODB, the placed database}
+# PLAN names another group plan than flow/spares.json (the speed grade 1100's).
+plan=${PLAN:-flow/spares.json}
 status=0
 
 expect() {
   reason=$1
   shift
-  output=$(openroad -python -exit -no_splash scripts/spare_check.py --odb "$odb" "$@" 2>&1)
+  output=$(openroad -python -exit -no_splash scripts/spare_check.py --odb "$odb" --plan "$plan" "$@" 2>&1)
   code=$?
   if [ $code -eq 1 ] && printf '%s\n' "$output" | grep -q "^FAIL .*$reason"; then
     echo "caught: $* ($(printf '%s\n' "$output" | grep -m1 "^FAIL .*$reason"))"

@@ -14,6 +14,9 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 DESIGN = "jihlava_psr"
 RESULTS = ROOT / "build/flow/results/asap7/jihlava_psr/base"
 OUT = ROOT / "build/views"
+# The folder whose flow/ and constraints/ the sessions read: this checkout, or the speed grade 1100's
+# laid-out sources (build/grade1100/src).
+SOURCE = ROOT
 MODES = ("func", "shift", "mbist")
 
 # The flow's library lists for each corner, named as sign-off names its corners.
@@ -37,8 +40,8 @@ class ViewError(Exception):
 
 def flow_variables(names):
     command = ["make", "--no-print-directory", "-f", str(FLOW_HOME / "Makefile"),
-               f"DESIGN_CONFIG={ROOT / 'flow/config.mk'}"] + [f"print-{name}" for name in names]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+               f"DESIGN_CONFIG={SOURCE / 'flow/config.mk'}"] + [f"print-{name}" for name in names]
+    result = subprocess.run(command, cwd=SOURCE, capture_output=True, text=True)
     if result.returncode:
         raise ViewError(f"the flow did not print {' '.join(names)}: {result.stderr.strip()}")
     values = {}
@@ -88,10 +91,10 @@ def timing_libraries(lists, folder):
 
 
 def openroad(script, environment, log):
-    command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(ROOT / script)]
+    command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(SOURCE / script)]
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(command, cwd=ROOT, env={**os.environ, **environment}, stdout=handle,
+            result = subprocess.run(command, cwd=SOURCE, env={**os.environ, **environment}, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
         except subprocess.TimeoutExpired:
             raise ViewError(f"{script} ran past {SESSION_SECONDS} s, see {log}")
@@ -246,7 +249,7 @@ def early_model(late, spread, corner):
 
 # ABSTRACT
 def bump_plan():
-    text = (ROOT / "flow/pdn.tcl").read_text()
+    text = (SOURCE / "flow/pdn.tcl").read_text()
     values = {}
     for name in ("bump_pitch", "bump_first"):
         match = re.search(rf"^set {name} ([0-9.]+)", text, flags=re.M)
@@ -353,7 +356,11 @@ def main():
     parser.add_argument("--results", type=Path, default=RESULTS)
     parser.add_argument("--out", type=Path, default=OUT)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--source", type=Path, default=ROOT,
+                        help="folder with the flow/ and constraints/ that built the block (default: this checkout)")
     arguments = parser.parse_args()
+    global SOURCE
+    SOURCE = arguments.source.resolve()
 
     results = arguments.results.resolve()
     out = arguments.out.resolve()
