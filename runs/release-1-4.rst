@@ -137,6 +137,16 @@ Sign-off's ``frozen`` check compares the changed block with release 1.3's routed
 
 The mask layers come from ``scripts/gds_layers.py``, which compares the two GDS files layer by layer, with a flat XOR in tiles and the labels apart, names each layer from the kit's layer map, and fails with ``--metal-only`` if any layer other than M1 to M9 and V0 to V8 differs. ``make gds-layers-fault`` shows it failing on a copy of release 1.3's GDS with one cell moved by a site (13 base layers named). A metal-only ECO of this block is therefore ordered as eleven masks, M1 to M6 and V1 to V5.
 
+Why M1 differs
+--------------
+
+The router's layers are M2 to M7, yet M1 differs between the two GDS files. Every M1 difference is the M1 pad of a ``VIA12`` (M1 to M2) at a standard-cell pin of one of the 61 rerouted nets; nothing else on M1 changed. This was measured after the release, on run ``rel14``'s two GDS files and databases, with KLayout's XOR and by reading the vias and pins of both databases in OpenROAD (scripts run by hand, not kept in the project):
+
+- The flat M1 XOR holds 95 polygons, 15,970 nm2 in all: 43 only in release 1.3's GDS and 52 only in release 1.4's. They are the parts of a via's 18 x 22 nm M1 pad that lie outside the pin shape, mostly 18 x 11 nm (66) and 18 x 2 nm (16). M1's pin shapes and V0 are the same in both files.
+- The top cell holds 162 ``VIA12`` instances only in release 1.3's GDS and 186 only in release 1.4's, all on the 61 nets. With those 348 vias taken out of both layouts, the M1, M1 pin and V1 XORs are empty. No cell definition differs, no standard, filler or tap cell moved, and neither database has an M1 wire or patch.
+- Why they moved: the ECO destroys the whole wire of each changed net and routes it again, the counter nets and the four groups' tie nets included, and the router reaches each M1 pin through a new ``VIA12``. 50 of the 95 polygons come from the change itself (23 used spares' outputs got their first via, and 37 used spare inputs and 2 existing gate inputs got a via at a new point). The other 45 come from rerouting whole nets: 123 pins kept their net but got their via at a new point, among them 60 inputs of spares that the ECO did not use, on the rerouted tie nets. Release 1.4 thus changes M1 and V1 at unused spares too.
+- All 348 vias lie between x 13.3 and 39.3 um and y 32.0 and 45.6 um, at groups ``g41``, ``g43``, ``g42`` and ``g02`` and the counter's cells. No DRC was run on the new pads beyond sign-off's, which passed on its 77 windows, the changed area among them.
+
 Not checked
 -----------
 
