@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser(description="The hand-off package against its manifest, then its views read back.")
     parser.add_argument("--package", type=Path, default=ROOT / "build/package")
     parser.add_argument("--work", type=Path, default=ROOT / "build/package-check")
+    parser.add_argument("--notes", nargs="+", default=NOTES, help="documents and pictures that the package must hold")
     arguments = parser.parse_args()
     package = arguments.package.resolve()
     failures = []
@@ -48,7 +49,7 @@ def main():
         return 1
     header, files = read_manifest(manifest, failures)
     present = {str(path.relative_to(package)) for path in package.rglob("*") if path.is_file()} - {MANIFEST}
-    for name in sorted(set(VIEWS) | {note for note in NOTES}):
+    for name in sorted(set(VIEWS) | set(arguments.notes)):
         if name not in files:
             failures.append(f"{MANIFEST} does not list {name}")
     for name in sorted(present - set(files)):

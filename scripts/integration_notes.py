@@ -112,7 +112,7 @@ def group_of(name):
     return None
 
 
-def pins_table(views, size, signal, run, commit):
+def pins_table(views, size, signal, run, source):
     width, height = size
     ports, _, _ = netlist_ports(views / f"{DESIGN}.v")
     if not ports:
@@ -153,10 +153,10 @@ def pins_table(views, size, signal, run, commit):
 
     shapes = sorted({dimensions for _, _, _, dimensions in places.values()})
     described = " and ".join(f"{short:.3f} x {long:.3f} um" for short, long in shapes)
-    lines = [f"The abstract of run ``{run}`` is {width:.3f} x {height:.3f} um, and "
+    lines = [f"The abstract of {run} is {width:.3f} x {height:.3f} um, and "
              + (f"each signal pin is a {described} shape" if len(shapes) == 1 else f"its signal pins are shapes of {described}")
              + " at the die edge.", ""]
-    lines += list_table(f"Pins in the abstract (run {run}, commit {commit})",
+    lines += list_table(f"Pins in the abstract ({source})",
                         ["Interface", "Pins", "Edge", "Layer", "Stretch (um)", "Closest pitch (um)"], rows)
     return lines
 
@@ -217,7 +217,7 @@ def insertion_delays(path, clock):
     return found["min_clock_tree_path"], found["max_clock_tree_path"]
 
 
-def clocks_table(views, run, commit):
+def clocks_table(views, source):
     rows = []
     per_clock = {}
     for corner in CORNERS:
@@ -229,7 +229,7 @@ def clocks_table(views, run, commit):
                                                     f"{earliest:.1f} to {latest:.1f}"])
     for clock_rows in per_clock.values():
         rows += clock_rows
-    return list_table(f"Clock arrival at the registers, rising edge, func mode (run {run}, commit {commit})",
+    return list_table(f"Clock arrival at the registers, rising edge, func mode ({source})",
                       ["Clock", "Corner", "Reference register, early to late (ps)",
                        "Earliest to latest register in the model (ps)"], rows)
 
@@ -263,7 +263,7 @@ def clock_tree_report(folder, corner):
     return float(means[0].group(1)), srams
 
 
-def sram_clocks_table(folder, run, commit):
+def sram_clocks_table(folder, source):
     reports = {corner: clock_tree_report(folder, corner) for corner in CORNERS}
     first = next(iter(CORNERS))
     names = sorted(reports[first][1])
@@ -281,11 +281,11 @@ def sram_clocks_table(folder, run, commit):
         row.append(f"{reports['TT'][1][name][0]:.1f}")
         rows.append(row)
     return list_table(f"SRAM clock arrival beside the registers', rising edge, func mode, midway between early and "
-                      f"late (run {run}, commit {commit})", header, rows)
+                      f"late ({source})", header, rows)
 
 
 # SPARE MAP
-def spares_table(path, plan_path, run, commit):
+def spares_table(path, plan_path, source):
     try:
         figures = json.loads(read(path))
         plan = json.loads(read(plan_path))
@@ -311,7 +311,7 @@ def spares_table(path, plan_path, run, commit):
         rows.append([f"``{group['group']}``", f"{group['x']:.1f}, {group['y']:.1f}",
                      f"{x0:.1f}, {y0:.1f} to {x1:.1f}, {y1:.1f}", str(group["cells"]),
                      str(used.get(group["group"], 0))])
-    title = (f"Spare groups, placed, with the centre that the reach counts from (run {run}, commit {commit}, "
+    title = (f"Spare groups, placed, with the centre that the reach counts from ({source}, "
              f"{figures['cells']} cells, every register within {figures['worst_um']:.1f} um of a group centre")
     if used:
         title += (f"; {sum(used.values())} cells in use by the ERROR_COUNT change, every register within "
@@ -321,22 +321,22 @@ def spares_table(path, plan_path, run, commit):
 
 
 # INPUT STREAM EXAMPLE
-def stream_budget():
-    text = read(INTERFACES)
+def stream_budget(interfaces):
+    text = read(interfaces)
     ports = re.search(r"^set stream_in \[get_ports \{([^}]*)\}\]", text, flags=re.M)
     if not ports or "s_axis_tdata[*]" not in ports.group(1).split():
-        raise NotesError(f"{INTERFACES.name}: no stream_in port list with s_axis_tdata")
+        raise NotesError(f"{interfaces.name}: no stream_in port list with s_axis_tdata")
     budgets = {}
     for bound in ("max", "min"):
         match = re.search(rf"^set_input_delay \{{\*\}}\$core -{bound} ({NUMBER}) \$stream_in$", text, flags=re.M)
         if not match:
-            raise NotesError(f"{INTERFACES.name}: no -{bound} input delay for stream_in")
+            raise NotesError(f"{interfaces.name}: no -{bound} input delay for stream_in")
         budgets[bound] = float(match.group(1))
     return budgets
 
 
-def stream_sentence(views, run):
-    budgets = stream_budget()
+def stream_sentence(views, interfaces, run):
+    budgets = stream_budget(interfaces)
     path = views / f"{DESIGN}_func_SS.sdc"
     _, arrivals, text = reference_arrivals(path)
     if "clk_core" not in arrivals:
@@ -356,13 +356,13 @@ def stream_sentence(views, run):
 
     earliest = "the reference register's early arrival" if budgets["min"] == 0 else \
         f"{budgets['min']:g} ps plus the reference register's early arrival of {early:.1f} ps"
-    return [f"As numbers at SS in run ``{run}``, an input-stream bit must arrive no later than {delays['max']:.1f} ps "
+    return [f"As numbers at SS in {run}, an input-stream bit must arrive no later than {delays['max']:.1f} ps "
             f"after the ``clk_core`` edge at the pin ({budgets['max']:g} ps plus the reference register's late arrival "
             f"of {late:.1f} ps) and no earlier than {delays['min']:.1f} ps after it ({earliest})."]
 
 
 # MODEL AGAINST THE BLOCK
-def model_table(report, run, commit):
+def model_table(report, source):
     lines = read(report).splitlines()
     if "VIEWS CHECK PASS" not in lines or any(line.startswith(("FAIL", "VIEWS CHECK FAIL")) for line in lines):
         raise NotesError(f"{report} gives no VIEWS CHECK PASS verdict")
@@ -378,7 +378,7 @@ def model_table(report, run, commit):
             raise NotesError(f"{report}: no {' or '.join(missing)} difference in: {summary[0]}")
         rows.append([corner] + [f"{worst[kind][0]} ps, ``{worst[kind][1]}`` {worst[kind][2]}"
                                 for kind in ("functional", "scan")])
-    return list_table(f"Model against the block, largest difference in port slack (run {run}, commit {commit})",
+    return list_table(f"Model against the block, largest difference in port slack ({source})",
                       ["Corner", f"Functional ports (limit {TOLERANCE_PS:g} ps)",
                        f"Scan ports (limit {SCAN_TOLERANCE_PS:g} ps)"], rows)
 
@@ -393,6 +393,12 @@ def main():
                         help="folder of make clock-tree's reports, one a corner")
     parser.add_argument("--spares", type=Path, default=ROOT / "build/spares/groups.json",
                         help="group table of make spare-check")
+    parser.add_argument("--spare-plan", type=Path, default=ROOT / "flow/spares.json",
+                        help="spare plan that the block was built with")
+    parser.add_argument("--interfaces", type=Path, default=INTERFACES,
+                        help="port budgets that the block's constraints source")
+    parser.add_argument("--label", help="name of the block beside its run in every title, for a second build "
+                        "such as a speed grade")
     parser.add_argument("--out", type=Path, default=ROOT / "doc/generated")
     arguments = parser.parse_args()
     views = arguments.views
@@ -406,21 +412,26 @@ def main():
         raise NotesError(f"{arguments.commit} is no commit of this repository")
     commit = arguments.commit[:7]
 
+    # Run names in titles and sentences
+    block = f"{arguments.label}, " if arguments.label else ""
+    source = f"{block}run {arguments.run}, commit {commit}"
+    origin = f"{block}run {arguments.run}, commit {arguments.commit}"
+    run = f"run ``{arguments.run}``" + (f" ({arguments.label})" if arguments.label else "")
+
     size, signal = read_abstract(views / f"{DESIGN}.lef")
     tables = {
-        "integration_pins.rst": pins_table(views, size, signal, arguments.run, commit),
-        "integration_clocks.rst": clocks_table(views, arguments.run, commit),
-        "integration_sram_clocks.rst": sram_clocks_table(arguments.clock_tree, arguments.run, commit),
-        "integration_input_stream.rst": stream_sentence(views, arguments.run),
-        "integration_model.rst": model_table(report, arguments.run, commit),
-        "integration_spares.rst": spares_table(arguments.spares, ROOT / "flow/spares.json", arguments.run, commit),
+        "integration_pins.rst": pins_table(views, size, signal, run, source),
+        "integration_clocks.rst": clocks_table(views, source),
+        "integration_sram_clocks.rst": sram_clocks_table(arguments.clock_tree, source),
+        "integration_input_stream.rst": stream_sentence(views, arguments.interfaces, run),
+        "integration_model.rst": model_table(report, source),
+        "integration_spares.rst": spares_table(arguments.spares, arguments.spare_plan, source),
     }
 
     # Nothing is written unless every table was made
     arguments.out.mkdir(parents=True, exist_ok=True)
     for name, lines in tables.items():
-        comment = (f".. Generated by scripts/integration_notes.py from run {arguments.run}, commit {arguments.commit}."
-                   " Do not edit by hand.")
+        comment = f".. Generated by scripts/integration_notes.py from {origin}. Do not edit by hand."
         (arguments.out / name).write_text("\n".join([comment, ""] + lines) + "\n")
         print(f"notes: wrote {arguments.out / name}")
     return 0

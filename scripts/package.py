@@ -41,8 +41,10 @@ def sha256(path):
 
 # BUILD AGAINST CHECKOUT
 # Each stage stamp holds the checksums of the sources that its stage was built from, so the views
-# stand for this checkout only where every stamp still matches the files here.
-def stamps_match(stamps):
+# stand for this checkout only where every stamp still matches the files here. A build from sources
+# laid out elsewhere (the speed grade's, in build/grade1100/src) gives that folder as the base of the
+# stamps' paths, laid out again from this checkout first.
+def stamps_match(stamps, base=ROOT):
     files = sorted(stamps.glob("*.sha256"))
     if not files:
         raise PackageError(f"no stage stamps in {stamps}")
@@ -52,7 +54,7 @@ def stamps_match(stamps):
             match = re.fullmatch(r"([0-9a-f]{64})  (\S+)", line)
             if not match:
                 continue
-            path = ROOT / match.group(2)
+            path = base / match.group(2)
             if not path.is_file() or sha256(path) != match.group(1):
                 raise PackageError(f"{match.group(2)} differs from the build's {stamp.name}: run make first")
             checked += 1
@@ -63,6 +65,12 @@ def main():
     parser = argparse.ArgumentParser(description="Collect the hand-off views and notes with a manifest.")
     parser.add_argument("--views", type=Path, default=ROOT / "build/views")
     parser.add_argument("--stamps", type=Path, default=ROOT / "build/stamps")
+    parser.add_argument("--stamps-base", type=Path, default=ROOT, help="folder that the stamps' paths are relative to")
+    parser.add_argument("--notes", nargs="+", default=NOTES, help="documents and pictures, relative to the checkout")
+    parser.add_argument("--generated", type=Path, default=Path("doc/generated"),
+                        help="folder of the generated tables, relative to the checkout")
+    parser.add_argument("--block", default=DESIGN, help="name of the block in the manifest")
+    parser.add_argument("--target", default="package", help="make target named in the manifest")
     parser.add_argument("--out", type=Path, default=ROOT / "build/package")
     parser.add_argument("--run", required=True, help="name of the run that built the block")
     parser.add_argument("--built", required=True, help="commit that the block was built from")
@@ -71,14 +79,17 @@ def main():
     if not arguments.run or not arguments.built:
         raise PackageError("give the run and the commit that built the block (RUN=, BUILT=)")
     commit = git("rev-parse", "HEAD").strip()
-    changed = git("status", "--porcelain", "--", *NOTES, "doc/generated").strip()
+    # The tables' own folder alone, so that another block's tables in a folder below do not count
+    generated = arguments.generated.as_posix()
+    changed = git("status", "--porcelain", "--untracked-files=all", "--", *arguments.notes,
+                  f":(glob){generated}/*").strip()
     if changed:
         raise PackageError(f"the notes differ from commit {commit[:7]}:\n{changed}")
     built = git("rev-parse", "--verify", f"{arguments.built}^{{commit}}").strip()
-    stamp_count, source_count = stamps_match(arguments.stamps)
+    stamp_count, source_count = stamps_match(arguments.stamps, arguments.stamps_base.resolve())
 
     missing = [name for name in VIEWS if not (arguments.views / name).is_file()]
-    notes = NOTES + sorted(str(path.relative_to(ROOT)) for path in (ROOT / "doc/generated").glob("*.rst"))
+    notes = arguments.notes + sorted(str(path.relative_to(ROOT)) for path in (ROOT / generated).glob("*.rst"))
     missing += [name for name in notes if not (ROOT / name).is_file()]
     if missing:
         raise PackageError(f"missing: {', '.join(missing)}")
@@ -87,8 +98,8 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     sources = [(arguments.views / name, name) for name in VIEWS] + [(ROOT / name, name) for name in notes]
-    lines = [f"# {DESIGN} hand-off package, written by make package",
-             f"block {DESIGN}",
+    lines = [f"# {arguments.block} hand-off package, written by make {arguments.target}",
+             f"block {arguments.block}",
              f"run {arguments.run}",
              f"built {built}",
              f"commit {commit}",

@@ -4,8 +4,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-package=build/package
-copy=build/package-fault
+# Another package (the speed grade 1100's) is given as: package_fault.sh PACKAGE WORK NOTE..., with
+# WORK the folder for its bad copy and check, and NOTE the documents and pictures that it must hold.
+package=${1:-build/package}
+work=${2:-build}
+notes=()
+if [ $# -gt 2 ]; then
+    notes=(--notes "${@:3}")
+fi
+copy=$work/package-fault
+log=$work/package-fault.log
 pin='s_axis_tdata\[0\]'
 
 if [ ! -f "$package/MANIFEST" ]; then
@@ -13,7 +21,7 @@ if [ ! -f "$package/MANIFEST" ]; then
     echo "PACKAGE FAULT NOT SHOWN"
     exit 1
 fi
-rm -rf "$copy" build/package-fault-check
+rm -rf "$copy" "$work/package-fault-check"
 cp -a "$package" "$copy"
 
 # MOVE ONE PIN
@@ -31,10 +39,10 @@ awk -v width="$width" -v pin="  PIN $pin" '
 diff "$package/jihlava_psr.lef" "$copy/jihlava_psr.lef"
 
 # CHECK MUST FAIL
-python3 scripts/check_package.py --package "$copy" --work build/package-fault-check | tee build/package-fault.log
-if grep -q '^PACKAGE CHECK FAIL' build/package-fault.log \
-        && grep -q 'jihlava_psr.lef differs from MANIFEST' build/package-fault.log \
-        && grep -q '^VIEWS CHECK FAIL' build/package-fault.log; then
+python3 scripts/check_package.py --package "$copy" --work "$work/package-fault-check" "${notes[@]}" | tee "$log"
+if grep -q '^PACKAGE CHECK FAIL' "$log" \
+        && grep -q 'jihlava_psr.lef differs from MANIFEST' "$log" \
+        && grep -q '^VIEWS CHECK FAIL' "$log"; then
     echo "PACKAGE FAULT CAUGHT"
     exit 0
 fi
