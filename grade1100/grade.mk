@@ -89,9 +89,13 @@ $(GRESULTS)/5_1_grt.odb: $(GRESULTS)/4_cts.odb $(GSTAMPS)/route.sha256
 	$(GORFS_LATE) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GSRC)/flow/grt_pre.tcl \
 		POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GSRC)/flow/grt_post.tcl
 
-# Two detailed routes never run side by side (each takes about 28 GB of the 48): under make -j, the
-# grade's waits for release 1.3's.
-$(GRESULTS)/5_2_detailed.odb: $(GRESULTS)/5_1_grt.odb | $(RESULTS)/5_2_detailed.odb
+# Two detailed routes never run side by side (each takes about 28 GB of the 48): where one make builds
+# both blocks (make signoff), the grade's waits for release 1.3's. Elsewhere the grade's route needs
+# nothing of release 1.3's block, which an order-only prerequisite would build.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(GRESULTS)/5_2_detailed.odb: | $(RESULTS)/5_2_detailed.odb
+endif
+$(GRESULTS)/5_2_detailed.odb: $(GRESULTS)/5_1_grt.odb
 	$(GORFS_LATE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(GRESULTS)/5_route.odb $@
 
