@@ -656,6 +656,11 @@ On the first grade run the paths read at the tree step and the global route show
 - the schema table's clock buffer is a ``BUFx12`` in place of release 1.3's ``BUFx4`` (``grade1100/flow/cts_pre_grade.tcl``): its reads into the parser's masks were the worst group while the paths into it kept over 100 ps, and its ``BUFx4`` took 80 ps into the 25 fF clock pin,
 - leaves of port registers more than 15 ps early get delay buffers, where release 1.3's step took those more than 25 ps early (``grade1100/flow/port_clocks.tcl``).
 
+With both, the second grade run (``g2``) estimated the farthest port leaf at 32.3 ps at the tree step, and its flow's repair read +27.7 ps at the tree step and +24.5 ps at the global route, with no overflow. Its routed block passed every sign-off check but the record (no row yet): setup +11.0 ps, hold +14.2 ps at FF, the port window 43.16 ps at SS on ``u_emit.u_merger.chunk1_valid``, early, with no private clock cell on its path, and the worst hold endpoint ``u_mem05.u_ram/addr_in[0]``, driven from an RVT register through an RVT gate, under the 15 ps margin. The grade's ECO stage therefore has two more steps, each in a hook of its own (run ``g3``, the same detailed route):
+
+- shared clock cells within three levels of the earliest port register go from LVT or SLVT to RVT, nearest the register first, where the earliest port register moves later and the latest stays within the port target or where it was (``grade1100/flow/eco_clock.tcl``). Three swaps took the earliest from -43.2 to -28.9 ps on the ECO's estimate;
+- the hold step takes an SRAM's ``clk`` pin as a capture clock pin, so that an SRAM input that no data swap mends gets the SRAM's clock buffer in SLVT (``grade1100/flow/eco_hold.tcl``). The one swap took ``u_mem05``'s address from 14.2 to 18.1 ps and the worst hold to 15.0 ps.
+
 Hold
 ~~~~
 

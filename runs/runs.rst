@@ -690,3 +690,39 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass; frozen and the record check pass
      - 9,908
      - Release 1.4: ERROR_COUNT saturation in metal alone
+   * - gap: release 1.3's routed block of rel14 timed against the grade's func constraints (0.909 ns), sign-off's SS extraction
+     - timing only
+     - -53.4 (239 failing endpoints)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Speed grade 1100: the gap on the 1.0 GHz block
+   * - g1: speed grade 1100, release 1.3's hooks and settings with the grade's SDC and release 1.4's RTL
+     - global route
+     - -68.2 at placement (ideal clocks, before repair); +4.6 at the tree step; +7.0 at global route (estimates, scripts/timing_groups.tcl)
+     - -
+     - 15.0 (flow, tree step)
+     - 0
+     - -
+     - -
+     - Speed grade 1100: the first grade blocks
+   * - g2: g1 with the schema table's clock buffer a BUFx12 and port leaves delayed from 15 ps early
+     - GDS, sign-off (28 checks pass, record fails for want of a row)
+     - +11.0 (sign-off, func and mbist); -0.4 at global route (estimates)
+     - 0
+     - +14.2 (sign-off, FF; under the 15 ps margin)
+     - 0 (global route)
+     - routing, DRC and LVS pass; detailed route 0 violations (14,767 after the first pass, 18 min 32 s); port window 43.16 ps (limit 45.45)
+     - 9,832
+     - Speed grade 1100: the first grade blocks
+   * - g3: g2's detailed route with the ECO's shared early-leaf swaps and SRAM clock pins in the hold step
+     - GDS, sign-off (SIGNOFF PASS, 28 checks)
+     - +11.1 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - 0 (global route)
+     - routing, DRC and LVS pass; port window 28.9 ps at SS
+     - 9,832
+     - Speed grade 1100: the first grade blocks

@@ -23,6 +23,30 @@ jihlava_psr,setup_slack_ns,0.030276
 jihlava_psr,synth_cells,51900
 jihlava_psr,timed_endpoints,77251
 jihlava_psr,wire_length_um,503809
+jihlava_psr_1100,bench_bist_end_ns,12211.5
+jihlava_psr_1100,bench_bist_start_ns,9909
+jihlava_psr_1100,bench_idle_end_ns,10699.8
+jihlava_psr_1100,bench_idle_start_ns,7969.8
+jihlava_psr_1100,bench_message_interval_cycles,345
+jihlava_psr_1100,bench_peak_end_ns,9114.1
+jihlava_psr_1100,bench_peak_start_ns,6217.6
+jihlava_psr_1100,bench_steady_end_ns,8940.3
+jihlava_psr_1100,bench_steady_start_ns,7056.6
+jihlava_psr_1100,bench_traffic_end_ns,9114.1
+jihlava_psr_1100,bench_traffic_start_ns,6217.6
+jihlava_psr_1100,cell_area_um2,9831.59
+jihlava_psr_1100,core_area_um2,35407.4
+jihlava_psr_1100,die_area_um2,36241.7
+jihlava_psr_1100,excepted_endpoints,621
+jihlava_psr_1100,exceptions,18
+jihlava_psr_1100,hold_slack_ns,0.015002
+jihlava_psr_1100,max_delays_ns,10.909
+jihlava_psr_1100,period_ns,0.909
+jihlava_psr_1100,power_mw,85.2003
+jihlava_psr_1100,setup_slack_ns,0.011083
+jihlava_psr_1100,synth_cells,52006
+jihlava_psr_1100,timed_endpoints,76898
+jihlava_psr_1100,wire_length_um,500482
 jihlava_psr_eco,bench_bist_end_ns,12724
 jihlava_psr_eco,bench_bist_start_ns,10189
 jihlava_psr_eco,bench_idle_end_ns,11144

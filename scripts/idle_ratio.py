@@ -611,6 +611,7 @@ def file_digest(path):
 
 # MAIN
 def main():
+    global PERIOD_NS, SDC, LIMITS, FLOW_CONFIG
     parser = argparse.ArgumentParser(description="Standard-cell power of the idle window against the sustained window.")
     parser.add_argument("--netlist", type=Path, default=DEFAULT_NETLIST)
     parser.add_argument("--spef", type=Path, help="parasitics (default: the netlist's own SPEF beside it)")
@@ -627,7 +628,6 @@ def main():
     parser.add_argument("--limits", type=Path, default=LIMITS, help="limits file with the stated macro power")
     parser.add_argument("--flow-config", type=Path, default=FLOW_CONFIG, help="flow settings naming the thresholds")
     arguments = parser.parse_args()
-    global PERIOD_NS, SDC, LIMITS, FLOW_CONFIG
     PERIOD_NS, SDC, LIMITS, FLOW_CONFIG = (arguments.period_ns, arguments.sdc.resolve(), arguments.limits.resolve(),
                                            arguments.flow_config.resolve())
 
