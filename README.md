@@ -1,6 +1,6 @@
 # Jihlava-PSR
 
-Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C). The present release is release 1.4, commit a172a3f: release 1.3's block with `ERROR_COUNT` held at its top, changed in metal alone on the spare cells, and signed off under the release bars. The release notes ("Jihlava-PSR releases") record it and releases 1.3, 1.2, 1.1 and 1.0.
+Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, one of its 16 engines. A message enters on a 256-bit AXI4-Stream, up to 16 field edits (set, clear or replace, by schema path and ordinal) enter on a 64-bit edit stream, and the rewritten message leaves on a second 256-bit stream. Untouched spans and unknown fields are copied byte for byte, and every enclosing length prefix is recomputed through eight levels of nesting. Software loads the schema table over AHB-Lite, and memory BIST runs March C- on all 11 SRAM macros from the IEEE 1149.1 test access port. The block is flat ASAP7, signed off at 1.0 GHz at SS (0.63 V, 100 C). The present release is release 1.4, commit a172a3f: release 1.3's block with `ERROR_COUNT` held at its top, changed in metal alone on the spare cells, and signed off under the release bars. The release notes ("Jihlava-PSR releases") record it and releases 1.3, 1.2, 1.1 and 1.0. A second speed grade of the same engine, `jihlava_psr_1100` at 1.1 GHz in the same slot, is built beside it towards release 1.5 (see Speed grade 1100 below); it is not released yet.
 
 ![Routed layout](runs/routed.png)
 
@@ -10,6 +10,16 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 - The change: 23 spare gates of groups `g02`, `g41`, `g43` and `g42` detect all ones on the counter's inverted outputs and gate the increment, joined after the OR5 that heads the counter's carry chain. The mask layers that differ from release 1.3's GDS are M1 to M6 and V1 to V5. The saturation bench holds `ERROR_COUNT` at 0xFFFF_FFFF, sees every one of the 32 bits in the detect, and fails on release 1.3's RTL and routed netlist.
 - The whole `make signoff` took 106 min 26 s: release 1.3's block to GDS in 46 min (detailed route 17 min 17 s on 14 threads), the ECO stage with four check and route rounds (13, 3, 1 and 0 markers on the changed nets) and the changed block's GDS by 58 min, then both sign-offs and our own checks.
 - Release 1.3's block stays buildable from this checkout (`make final`), and was built again in `rel14`. A rebuild gives a block that differs in detail, because the detailed router is not repeatable here (14,994 markers after the first pass in `rel14`, 14,768 in `rel13`), so the ECO's check and route rounds run on every build.
+
+## Speed grade 1100
+
+`jihlava_psr_1100` is the same engine signed off at 1.1 GHz (0.909 ns) at SS, with hold at FF, for a faster derivative of the chip. It drops into the 1.0 GHz block's slot: same outline, pins, bump map and strap plan. It has release 1.4's function, is a tape-out of its own with spare cells of its own, and is judged by `signoff/jihlava_psr_1100.toml`, which includes the grade's locked limits (`signoff/jihlava_psr_1100.limits.toml`). Its plan is the plan's section "Speed grade 1100", its review rows are G1 to G5 of the design review, and its notes for the top level are "Jihlava-PSR speed grade 1100".
+
+**Run `g3` (commit 8d0967a): SIGNOFF PASS, 28 checks** (run record "Speed grade 1100: the first grade blocks"). Setup +11.1 ps in func and mbist at SS; hold +15.0 ps at FF in func, shift and mbist; port registers within 28.9 ps of the mean arrival at SS (limit 45.45); register clock-pin slew 34.5 ps at TT (limit 60); static drop 1.68% VDD and 2.13% VSS at peak (limit 2.4); 85.2 mW at peak (78.30 mW at 1.0 GHz); 345 cycles a message; 6.6% SLVT; utilization 53.1% at detailed placement without the spares and 53.44% with them (1.0 GHz: 53.0% and 53.33%). The gap that it closed: release 1.3's block timed at 0.909 ns had 239 failing endpoints, worst -53.4 ps on `edit_valid` to `u_slot_control.balance[1]` (run record "Speed grade 1100: the gap on the 1.0 GHz block").
+
+- Kept apart (G5): the grade's design file, SDC, flow settings, hooks and RTL patches are in `grade1100/`; `scripts/grade_sources.sh` lays them out in `build/grade1100/src` over release 1.3's, and the grade builds in `build/grade1100` with its own stamps (`grade1100/grade.mk`, included by the Makefile). Every input that builds release 1.3's block, and so release 1.4, stays as at commit 1846525: `make base-inputs` holds them to committed digests, and `make base-inputs-fault` shows it failing three ways. Both run in `make signoff` and in CI.
+- Drop-in: `make grade-drop-in` compares the grade's abstract with the 1.0 GHz block's, pin for pin and strap for strap (821 pins and 76 M8 and M9 straps the same, `g2` against `rel14`), and `make grade-drop-in-fault` shows it failing on a moved pin.
+- Not yet done: release 1.5, one `make signoff` from an empty build folder in a fresh clone that builds and signs off release 1.3's block, release 1.4 and the grade, with `--release` for release 1.4 and the grade; the grade's package, `make grade-notes` on that build, and its idle ratio on that build. The figures above come from `g3`, whose detailed route is `g2`'s.
 
 ## RTL freeze
 
@@ -58,11 +68,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test (with its counter check and that check's bad input, a wrapping `ERROR_COUNT`), `signoff run signoff/jihlava_psr.toml --only lock,design,bench,coverage,mutants` on release 1.3's RTL, the four-state reset check, the copy-limit check, `signoff run signoff/jihlava_psr_eco.toml --only lock,design,bench,coverage,mutants` on the ECO's RTL, the saturation bench on the ECO's RTL and on release 1.3's (which must fail), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check, the spare check on the detailed placement, and the spare check's two bad inputs.
+It runs the reference model's self-test (with its counter check and that check's bad input, a wrapping `ERROR_COUNT`), `signoff run signoff/jihlava_psr.toml --only lock,design,bench,coverage,mutants` on release 1.3's RTL, the four-state reset check, the copy-limit check, `signoff run signoff/jihlava_psr_eco.toml --only lock,design,bench,coverage,mutants` on the ECO's RTL, the saturation bench on the ECO's RTL and on release 1.3's (which must fail), the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check, the spare check on the detailed placement, and the spare check's two bad inputs. For the speed grade 1100 it adds the base-inputs check and its three bad inputs, `signoff run signoff/jihlava_psr_1100.toml --only lock,design,bench,coverage,mutants` on the grade's RTL, the four-state and copy-limit checks and the saturation bench on the grade's RTL.
 
 Two blocks come from one checkout. Release 1.3's block is built by the flow in `flow/` from the RTL in `rtl/`, which is release 1.3's and stays as it is (`make final`, results in `build/flow/results/asap7/jihlava_psr/base`). Release 1.4's block is that routed block changed in metal alone by the ECO in `eco/` (`make eco`, results in `.../jihlava_psr/eco`): `scripts/eco_sources.sh` applies the patches in `eco/` to a copy of the RTL in `build/eco/src`, with its own `build/eco/design.json`, which the flow synthesises on its own, and `eco/saturation_patch.py`, `eco/saturation_route.py` and `eco/saturation_splice.py` change the routed database. `signoff/jihlava_psr.toml` judges release 1.3's block and `signoff/jihlava_psr_eco.toml` release 1.4's, with the same limits, a `[frozen]` table against release 1.3's routed database from the same build, and goals of no cell added, removed, resized or moved. Our own post-route checks and the hand-off views, notes and package are of release 1.4's block.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and detailed route on `ROUTE_THREADS` threads, 14 unless set, then the ECO stage), `make final` (release 1.3's block), `make eco` (release 1.4's block and the patched RTL's synthesis), `make signoff` (builds both blocks to GDS, then runs `signoff run signoff/jihlava_psr.toml` on release 1.3's block as `make signoff-base`, and the whole sign-off of release 1.4's block with the project's own checks: floorplan, SLVT share, spare cells in use and their four bad inputs, clock tree, scan shift, saturation bench and its bad inputs, mask layers and their bad input, four-state and copy limit on the ECO's RTL, peak power and the hand-off views, with the idle-ratio check, the longest, beside them), `make saturation` (the saturation bench on the ECO's RTL and both of its netlists) and `make saturation-fault` (on release 1.3's RTL and routed netlist, which must fail), `make gds-layers` (the mask layers that differ between the two GDS files, failing on any base layer, in `build/gds_layers`) and `make gds-layers-fault` (a copy of release 1.3's GDS with one cell moved by a site, which it must fail), `make spare-fault-eco` (the spare check on the changed block as if no spare were in use, and with a mapping that names a wrong net, which it must fail), `make views` and `make check-views` (GDS, LEF, Liberty, SPEF, SDC and netlist for the top level, and their read-back), `make clock-tree` (insertion, skew, port registers, register and SRAM clock-pin slew and SRAM clock arrival at SS, TT and FF, written to `build/clock_tree`), `make tree-judge STAGE=cts` or `STAGE=grt` (the same check on the tree step's or the global route's database with the flow's estimates, and the worst slack of the SRAMs' paths), `make spare-check` (every placed register within 30 um of a complete spare group, spare inputs tied, outputs open, places as inserted, and the spares' leakage at SS and TT, written to `build/spares`), `make spare-fault` (the spare check on two bad copies of the placed block, which it must fail), `make spare-map` (the routed block with its spare groups marked, `runs/spare-map.png`), `make power-peak`, `make picture`, `make cases` (regenerates the bench's vectors from the reference model and checks them). For a release: `make release` (sign-off under the release bars, on the built block), `make notes RUN=name BUILT=commit` (the hand-off tables of both notes, the drop map and the spare map, from the build folder, naming the run and the commit that built it), `make package RUN=name BUILT=commit` (the views and notes in `build/package` with a manifest of each file's size and SHA-256, the run, the building commit and the packaging commit; it refuses notes that differ from the commit), `make check-package` (the package against its manifest, then `make check-views`'s read-back on the package as collected) and `make package-fault` (a copy of the package with one pin of the abstract moved, which the package check must fail). The integration notes (`doc/integration.rst`) and the power note (`doc/power.rst`) are for the top level. Each stage reruns when the content of its inputs changes, so a new checkout over a kept build folder starts where the sources differ. The stages' results depend on their thread counts, `THREADS` (8 unless set) and `ROUTE_THREADS`, which the stamps carry, so another count rebuilds from synthesis. The detailed route at 14 threads peaks at about 28 GB and the idle-ratio check at about 17 GB: a `make signoff` needs a machine of 48 GB.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and detailed route on `ROUTE_THREADS` threads, 14 unless set, then the ECO stage), `make final` (release 1.3's block), `make eco` (release 1.4's block and the patched RTL's synthesis), `make signoff` (builds both blocks to GDS, then runs `signoff run signoff/jihlava_psr.toml` on release 1.3's block as `make signoff-base`, and the whole sign-off of release 1.4's block with the project's own checks: floorplan, SLVT share, spare cells in use and their four bad inputs, clock tree, scan shift, saturation bench and its bad inputs, mask layers and their bad input, four-state and copy limit on the ECO's RTL, peak power and the hand-off views, with the idle-ratio check, the longest, beside them), `make saturation` (the saturation bench on the ECO's RTL and both of its netlists) and `make saturation-fault` (on release 1.3's RTL and routed netlist, which must fail), `make gds-layers` (the mask layers that differ between the two GDS files, failing on any base layer, in `build/gds_layers`) and `make gds-layers-fault` (a copy of release 1.3's GDS with one cell moved by a site, which it must fail), `make spare-fault-eco` (the spare check on the changed block as if no spare were in use, and with a mapping that names a wrong net, which it must fail), `make views` and `make check-views` (GDS, LEF, Liberty, SPEF, SDC and netlist for the top level, and their read-back), `make clock-tree` (insertion, skew, port registers, register and SRAM clock-pin slew and SRAM clock arrival at SS, TT and FF, written to `build/clock_tree`), `make tree-judge STAGE=cts` or `STAGE=grt` (the same check on the tree step's or the global route's database with the flow's estimates, and the worst slack of the SRAMs' paths), `make spare-check` (every placed register within 30 um of a complete spare group, spare inputs tied, outputs open, places as inserted, and the spares' leakage at SS and TT, written to `build/spares`), `make spare-fault` (the spare check on two bad copies of the placed block, which it must fail), `make spare-map` (the routed block with its spare groups marked, `runs/spare-map.png`), `make power-peak`, `make picture`, `make cases` (regenerates the bench's vectors from the reference model and checks them). For a release: `make release` (sign-off under the release bars, on the built block), `make notes RUN=name BUILT=commit` (the hand-off tables of both notes, the drop map and the spare map, from the build folder, naming the run and the commit that built it), `make package RUN=name BUILT=commit` (the views and notes in `build/package` with a manifest of each file's size and SHA-256, the run, the building commit and the packaging commit; it refuses notes that differ from the commit), `make check-package` (the package against its manifest, then `make check-views`'s read-back on the package as collected) and `make package-fault` (a copy of the package with one pin of the abstract moved, which the package check must fail). The speed grade 1100 has the same stages and checks under `grade-` names (`make grade-final`, `make grade-signoff`, which runs `grade-signoff-run`, `grade-checks` and `grade-idle-ratio`, `make grade-release`, `make grade-views`, `make grade-notes`, `make grade-package` and the rest in `grade1100/grade.mk` and `grade1100/handoff.mk`), `make grade-timing STAGE=place|cts|grt|final` (setup endpoints by path group, `scripts/timing_groups.tcl`), `make grade-gap` (release 1.3's block at the grade's constraints), `make base-inputs`, `make grade-drop-in` and `make release-excerpts RUN=name` (worst paths and routed pictures of release 1.4's block and the grade from the release's build). `make signoff` builds and signs off the grade too, and holds release 1.3's inputs, before release 1.3's and release 1.4's sign-off. The integration notes (`doc/integration.rst`) and the power note (`doc/power.rst`) are for the top level. Each stage reruns when the content of its inputs changes, so a new checkout over a kept build folder starts where the sources differ. The stages' results depend on their thread counts, `THREADS` (8 unless set) and `ROUTE_THREADS`, which the stamps carry, so another count rebuilds from synthesis. The detailed route at 14 threads peaks at about 28 GB and the idle-ratio check at about 17 GB: a `make signoff` needs a machine of 48 GB.
 
 ## Tools
 
@@ -81,9 +91,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 | `tests/cases/` | generated vectors, one folder per bench run |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | synthesis, floorplan, power grid, placement, spare cells (`flow/spares.json` is the spare plan), clock, ECO, finishing and view scripts |
+| `grade1100/` | the speed grade 1100: its design file, SDC, flow settings and hooks (over release 1.3's), RTL patches (after `eco/`'s), and its make targets |
 | `eco/` | release 1.4's change on release 1.3's block: the RTL patch, the scripts that map it onto spare cells, route and splice it, and the saturation bench |
 | `scripts/` | the project's own checks (floorplan, SLVT share, spare cells, clock tree, scan shift, four-state, copy limit, idle ratio, peak power, views), the pictures and the worst-path excerpts |
-| `signoff/` | the sign-off configurations of release 1.3's block and of release 1.4's, and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.3's block, release 1.4's and the speed grade 1100's, the locked limits, and the digests of release 1.3's build inputs at commit 1846525 (`release-1.4-inputs.sha256`) |
 | `doc/` | the plan, the interface specification, the design review, the power note, the integration notes and the release notes; `doc/generated/` holds the notes' tables, written by `make notes` |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -96,7 +107,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 - The ECO's slew step swaps a driver to a faster flavour where a routed net reads over 300 ps; it cannot mend a net whose driver is SLVT already, and says so in its log. The route stage's repair still judges slew on estimated wires.
 - The SRAM clock pins are sinks of the tree, each behind a `BUFx4` of its own, and are held to 60 ps at TT by our own clock-tree check (42.4 to 47.2 ps on `rel13`). Nothing trims their arrival: the builder balances their buffers with the clock gates, and on the routed block the SRAMs of the top row (`u_mem00` to `u_mem03`, `u_mem10`) arrive 30 to 44 ps before their partner registers at SS. That lies inside the registers' own spread (377.1 to 456.8 ps at SS), at its early end, and costs setup into those SRAMs, which still keep 94.0 ps at SS (44.5 ps on `rel11`). The fakeram views give the SRAM clock pins no clock-tree path, so the figures are at the pins.
 - The clock-reach step keeps one rule: a register clock pin 40 um or more from its leaf driver with over 70 ps at SS on placement estimates gets a buffer of its own. It takes the root gate's enable flop alone, 81.7 um from its leaf driver in the clock island, at 70.1 ps at SS, just over the figure. Its other rule, for registers on a leaf that also drove an SRAM clock pin, went with the late-joined SRAMs.
-- The tree judgement at global route (`make tree-judge STAGE=grt`) estimates parasitics from the saved guides, which read the short clock leaves nearly without wire (register clock-pin slew 25.7 ps at SS, against 70.1 ps at the tree step and 42.1 ps routed) and hold at FF near -30 ps, where the route stage's own repair worked to its 15 ps margin. It compares trees; it judges no limit.
+- The tree judgement at global route (`make tree-judge STAGE=grt`) read the saved guide file until the speed grade's work, and OpenROAD estimates no parasitics from a guide file (GRT-0008): its global-route figures in earlier releases (register clock-pin slew 25.7 ps at SS, hold at FF near -30 ps) came from partly unannotated nets. It now takes the routes that the global route's database holds and fails where a net stays partly unannotated; it has not been run again on release 1.3's block.
 - The ERROR_COUNT change used 23 spare gates of four groups (`g02`, `g41`, `g43`, `g42`), and 70 registers now lie beyond 30 um of a group with no cell in use (40.1 um at worst), which is the reach left for a next change near the core registers. The spare check does not judge whether the wires of a change would route in the space around a group; the ECO stage's own check of the spliced block does, for this change. A spare flop used in an ECO would stay off the scan chains, and no pattern set measures the scan coverage of the new gates, which lie between scan flops.
 - The detailed router in the ECO's scratch block skips corner spacing against the held nets' special wires, so the ECO stage checks the spliced block with the router's checker and routes again round each marker, up to eight rounds. On `e2` that took four rounds; a block that needed more would stop the stage.
 - The saturation bench presets the counters by a force on their registers (on the netlists, their D pins across one clock edge), so the climb to the top by real increments, 2**32 messages, is not run.
