@@ -3,12 +3,13 @@
 # package's checks.
 
 # The grade's tables go in a folder of their own beside release 1.4's, and every title names the grade.
-# Its package holds the specification of the ports and registers, which the grade shares with release
-# 1.4, its two pictures and its tables. Release 1.4's integration and power notes include release 1.4's
-# tables, so they stay out of it.
+# Its package holds the grade's notes for the top level (doc/grade1100.rst, which include its tables),
+# the specification of the ports and registers, which the grade shares with release 1.4, its two
+# pictures and its tables. Release 1.4's integration and power notes include release 1.4's tables, so
+# they stay out of it.
 GGENERATED := doc/generated/grade1100
 GLABEL := speed grade 1100
-GNOTES := doc/interface.rst runs/grade-1100-ir-drop.png runs/grade-1100-spare-map.png
+GNOTES := doc/grade1100.rst doc/interface.rst runs/grade-1100-ir-drop.png runs/grade-1100-spare-map.png
 GPACKAGE := $(GRADE)/package
 
 .PHONY: grade-notes grade-ir-map grade-spare-map grade-package grade-check-package grade-package-fault
