@@ -159,7 +159,7 @@ grade-checks: grade-final
 	status=0; \
 	for check in grade-check-floorplan grade-cell-mix grade-spare-check grade-spare-fault grade-clock-tree \
 			grade-check-views grade-grid-tracks grade-power-peak grade-scan-shift grade-saturation \
-			grade-fourstate grade-copy-limit grade-drop-in grade-drop-in-fault base-inputs base-inputs-fault; do \
+			grade-fourstate grade-copy-limit base-inputs base-inputs-fault; do \
 		$(MAKE) $$check || { echo "CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -258,10 +258,17 @@ base-inputs-fault:
 	scripts/base_inputs_fault.sh
 
 # MAKE SIGNOFF AND CI
-# make signoff builds and signs off the grade, and holds release 1.3's inputs, before release 1.3's and
-# release 1.4's sign-off (the Makefile's signoff recipe). CI adds the grade's function and the checks
-# of its sources.
-signoff: grade-signoff base-inputs base-inputs-fault
+# make signoff builds and signs off the grade, holds release 1.3's inputs, and compares the grade's
+# abstract with release 1.4's, before release 1.3's and release 1.4's sign-off (the Makefile's signoff
+# recipe). The drop-in checks are prerequisites here, not grade-checks, because they need release
+# 1.4's views, which only this make may build while it builds release 1.4. CI adds the grade's
+# function and the checks of its sources.
+#
+# Memory: with make -j2 signoff the two blocks' flows run side by side, but the grade's detailed route
+# waits for release 1.3's (each about 28 GB), and at most two heavy jobs run at once until the
+# Makefile's recipe starts release 1.3's and release 1.4's sign-off with its own three jobs (the idle
+# ratio about 17 GB).
+signoff: grade-signoff base-inputs base-inputs-fault grade-drop-in grade-drop-in-fault
 
 .PHONY: grade-ci grade-function
 ci: grade-ci
