@@ -60,7 +60,7 @@ The RTL was frozen at commit 99a4a5e. It has changed twice since. The first chan
 | ERROR_COUNT at its top (our own saturation bench) | held at 0xFFFF_FFFF while MESSAGE_COUNT and EDIT_COUNT wrap, every bit in the detect | pass on the ECO's RTL, its synthesis and the changed block's netlist (32 single-bit presets count, the counter holds at the top, a core reset clears it); fails on release 1.3's RTL and routed netlist (`ERROR_COUNT reads 00000002, expected ffffffff`) | `make saturation`, `make saturation-fault` | `rel14` | 1846525 |
 | Metal-only change against release 1.3's routed block | no cell added, removed, resized or moved; placement, base layers, pins, outline and clock tree kept | 0, 0, 0, 0; 61 nets rerouted; 23 spare gates in use | sign-off frozen and goals | `rel14` | 1846525 |
 | Mask layers that differ between the GDS of release 1.3 and 1.4 (our own check) | metal and via layers only | M1 to M6 and V1 to V5 (M1: only the pads of 348 M1-to-M2 vias at the pins of the rerouted nets, see the run record); fails on a copy with one cell moved by a site (13 base layers) | `make gds-layers`, `make gds-layers-fault` | `rel14` | 1846525 |
-Every figure comes from run `rel14`, commit 1846525 built from an empty build folder in a fresh clone and checked by one `make signoff THREADS=8` (run record "Release 1.4: ERROR_COUNT saturation in metal alone"), and is of release 1.4's block unless the row says otherwise. Its sign-off run of the ECO's configuration gave SIGNOFF PASS and wrote its rows of `runs/signoff.csv`, and every one of our own checks in it ran on that block. The worst paths of each mode in `runs/worst-paths.rst` and the routed picture above are of release 1.3's block (run `rel13`): the change adds wires alone, which the picture's scale does not show. `runs/spare-map.png` marks the spare groups of release 1.4's block and the 23 spares in use.
+Every figure comes from run `rel14`, commit 1846525 built from an empty build folder in a fresh clone and checked by one `make signoff THREADS=8` (run record "Release 1.4: ERROR_COUNT saturation in metal alone"), and is of release 1.4's block unless the row says otherwise. Its sign-off run of the ECO's configuration gave SIGNOFF PASS and wrote its rows of `runs/signoff.csv`, and every one of our own checks in it ran on that block. The worst paths of each mode in `runs/worst-paths.rst` and the routed picture above are of release 1.4's block from the same build (`rel14`); the speed grade's are `runs/grade-1100-worst-paths.rst` and `runs/grade-1100-routed.png` (run `g3`). `runs/spare-map.png` marks the spare groups of release 1.4's block and the 23 spares in use.
 
 ## Using it
 
