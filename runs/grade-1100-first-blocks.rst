@@ -61,7 +61,7 @@ g3: two more ECO steps on g2's detailed route (commit 8d0967a)
 - SRAM clock pins taken as capture clock pins in the hold step (``grade1100/flow/eco_hold.tcl``):
   ``u_mem05.u_ram_clock_buffer`` to SLVT, its address from 14.2 to 18.1 ps, worst hold 15.0 ps; no
   shift or mbist endpoint under the margin at FF or TT.
-- Sign-off, ``--record``: **SIGNOFF PASS, 28 checks**.
+- Sign-off, ``--record``: **SIGNOFF PASS, 28 checks**. Under the release bars (``--release``, with the row that ``--record`` wrote): **SIGNOFF PASS, 29 checks**, the record check among them.
 
 .. list-table:: Sign-off of the grade, run g3
    :header-rows: 1
@@ -121,7 +121,7 @@ ps; SRAM clock-pin slew 20.5 to 43.9 ps at TT), the views and their read-back, g
 power parts, scan shift, the saturation bench on the grade's RTL and both netlists, four-state, copy
 limit, and the base-inputs check with its three bad inputs. The drop-in check ran by hand on ``g2``'s
 views against ``rel14``'s: 821 pins and 76 M8 and M9 straps the same; the moved pin was caught. Leakage
-at SS from the spare check's report: 851 uW on ``g2``'s block against 820 uW on release 1.4's
+at SS from the spare check's report: 851 uW on ``g3``'s block against 820 uW on release 1.4's
 (``rel14``).
 
 Not run here: release 1.3's block and release 1.4 from the same commit, ``make signoff`` as one build,
