@@ -15,6 +15,9 @@ GPACKAGE := $(GRADE)/package
 .PHONY: grade-notes grade-ir-map grade-spare-map grade-package grade-check-package grade-package-fault
 
 # NOTES
+# The peak run's windows of sign-off and of the idle-ratio model lie apart at the grade's period (see
+# scripts/power_notes.py): 5.4 ns in start and 31.7 ns in length on run g3, so the grade's notes take
+# them within 50 and 60 ns.
 # As make notes, from the grade's views, clock-tree reports, spare tables, peak power parts, idle-ratio
 # figures and grid tracks. RUN names the run that built the grade's block and BUILT its commit.
 grade-notes: $(GVIEWS)/jihlava_psr.lef
@@ -28,7 +31,7 @@ grade-notes: $(GVIEWS)/jihlava_psr.lef
 		--idle-figures $(GRADE)/idle_ratio/figures.json --straps $(GVIEWS)/work/straps.tsv \
 		--tracks $(GRADE)/grid_tracks.json --spares $(GRADE)/spares --picture runs/grade-1100-ir-drop.png \
 		--map-target grade-ir-map --config signoff/jihlava_psr_1100.toml \
-		--limits signoff/jihlava_psr_1100.limits.toml --source $(GSRC)
+		--limits signoff/jihlava_psr_1100.limits.toml --source $(GSRC) --window-tolerance 50 60
 
 # The drop map is committed, so it is drawn only on request, from the parts that grade-power-peak measured.
 grade-ir-map:

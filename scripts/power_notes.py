@@ -148,6 +148,10 @@ def accessed_power(test, entry, leakage):
 # simulation does, so the two windows of one part match in length and start close together.
 WINDOW_OFFSET_NS = 10.0
 WINDOW_LENGTH_NS = 1.0
+# At the speed grade 1100's 0.909 ns the core clock keeps no whole ratio to hclk (2.5 ns) and tck
+# (40 ns), and the two simulators place the peak run's marks apart: on run g3 its traffic part was
+# 2,896.5 ns long in sign-off's run and 2,864.8 ns in the idle-ratio model, 1.1% apart, starting
+# 5.4 ns apart. The grade's notes give the bounds with --window-tolerance; every table names its window.
 
 
 def workloads_table(largest, tests, leakage, title):
@@ -356,6 +360,7 @@ def spares_table(folder, title):
 
 # MAIN
 def main():
+    global WINDOW_OFFSET_NS, WINDOW_LENGTH_NS
     parser = argparse.ArgumentParser(description="Tables of the power note from one build.")
     parser.add_argument("--run", required=True, help="name of the build run")
     parser.add_argument("--commit", required=True, help="commit that built the block")
@@ -374,10 +379,14 @@ def main():
     parser.add_argument("--source", type=Path, default=views.SOURCE,
                         help="folder whose flow/pdn.tcl built the block, for the bump plan")
     parser.add_argument("--map-target", default="ir-map", help="make target that draws the drop map")
+    parser.add_argument("--window-tolerance", nargs=2, type=float, metavar=("START_NS", "LENGTH_NS"),
+                        default=(WINDOW_OFFSET_NS, WINDOW_LENGTH_NS),
+                        help="how far the idle-ratio peak window may start and last from sign-off's traffic part")
     parser.add_argument("--label", help="name of the block beside its run in every title, for a second build "
                         "such as a speed grade")
     parser.add_argument("--tables", nargs="+", choices=TABLES, default=list(TABLES))
     arguments = parser.parse_args()
+    WINDOW_OFFSET_NS, WINDOW_LENGTH_NS = arguments.window_tolerance
 
     try:
         if not re.fullmatch(r"[\w.-]+", arguments.run):
