@@ -124,5 +124,12 @@ views against ``rel14``'s: 821 pins and 76 M8 and M9 straps the same; the moved 
 at SS from the spare check's report: 851 uW on ``g3``'s block against 820 uW on release 1.4's
 (``rel14``).
 
+The idle ratio of ``g3`` at 0.909 ns (``make grade-idle-ratio``, the bench's idle and sustained runs in
+the idle-ratio model): 0.340 mW idle against 20.722 mW at full load, 1.6% (limit 15%). A second run at
+0.910 ns, to see whether sign-off's rounding of the period put the two simulators' peak marks apart,
+read 1.7% and left the marks apart (2,928.4 ns of traffic against sign-off's 2,896.5 and the model's
+2,864.8 at 0.909 ns), so the period is not the cause; the grade's notes take the two windows within
+50 ns of start and 60 ns of length (``scripts/power_notes.py --window-tolerance``) and name both.
+
 Not run here: release 1.3's block and release 1.4 from the same commit, ``make signoff`` as one build,
 the grade's package. Those belong to release 1.5's build.

@@ -15,11 +15,12 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 `jihlava_psr_1100` is the same engine signed off at 1.1 GHz (0.909 ns) at SS, with hold at FF, for a faster derivative of the chip. It drops into the 1.0 GHz block's slot: same outline, pins, bump map and strap plan. It has release 1.4's function, is a tape-out of its own with spare cells of its own, and is judged by `signoff/jihlava_psr_1100.toml`, which includes the grade's locked limits (`signoff/jihlava_psr_1100.limits.toml`). Its plan is the plan's section "Speed grade 1100", its review rows are G1 to G5 of the design review, and its notes for the top level are "Jihlava-PSR speed grade 1100".
 
-**Run `g3` (commit 8d0967a): SIGNOFF PASS, 28 checks, and under the release bars (`--release`, the record check among them) SIGNOFF PASS, 29 checks** (run record "Speed grade 1100: the first grade blocks"). Setup +11.1 ps in func and mbist at SS; hold +15.0 ps at FF in func, shift and mbist; port registers within 28.9 ps of the mean arrival at SS (limit 45.45); register clock-pin slew 34.5 ps at TT (limit 60); static drop 1.68% VDD and 2.13% VSS at peak (limit 2.4); 85.2 mW at peak (78.30 mW at 1.0 GHz); 345 cycles a message; 6.6% SLVT, leakage at SS 851 uW against 820 uW for release 1.4's block (our spare check's report, `g3` and `rel14`); 47,935 cells by sign-off's count (buffers and ties aside) and 64,791 placed standard cells, 900 of them spares; utilization 53.1% at detailed placement without the spares and 53.44% with them (1.0 GHz: 53.0% and 53.33%). The gap that it closed: release 1.3's block timed at 0.909 ns had 239 failing endpoints, worst -53.4 ps on `edit_valid` to `u_slot_control.balance[1]` (run record "Speed grade 1100: the gap on the 1.0 GHz block").
+**Run `g3` (commit 8d0967a): SIGNOFF PASS, 28 checks, and under the release bars (`--release`, the record check among them) SIGNOFF PASS, 29 checks** (run record "Speed grade 1100: the first grade blocks"). Setup +11.1 ps in func and mbist at SS; hold +15.0 ps at FF in func, shift and mbist; port registers within 28.9 ps of the mean arrival at SS (limit 45.45); register clock-pin slew 34.5 ps at TT (limit 60); static drop 1.68% VDD and 2.13% VSS at peak (limit 2.4); 85.2 mW at peak (78.30 mW at 1.0 GHz); 345 cycles a message; idle ratio 1.6% at 0.909 ns (limit 15%); 6.6% SLVT, leakage at SS 851 uW against 820 uW for release 1.4's block (our spare check's report, `g3` and `rel14`); 47,935 cells by sign-off's count (buffers and ties aside) and 64,791 placed standard cells, 900 of them spares; utilization 53.1% at detailed placement without the spares and 53.44% with them (1.0 GHz: 53.0% and 53.33%). The gap that it closed: release 1.3's block timed at 0.909 ns had 239 failing endpoints, worst -53.4 ps on `edit_valid` to `u_slot_control.balance[1]` (run record "Speed grade 1100: the gap on the 1.0 GHz block").
 
 - Kept apart (G5): the grade's design file, SDC, flow settings, hooks and RTL patches are in `grade1100/`; `scripts/grade_sources.sh` lays them out in `build/grade1100/src` over release 1.3's, and the grade builds in `build/grade1100` with its own stamps (`grade1100/grade.mk`, included by the Makefile). Every input that builds release 1.3's block, and so release 1.4, stays as at commit 1846525: `make base-inputs` holds them to committed digests, and `make base-inputs-fault` shows it failing three ways. Both run in `make signoff` and in CI.
 - Drop-in: `make grade-drop-in` compares the grade's abstract with the 1.0 GHz block's, pin for pin and strap for strap (821 pins and 76 M8 and M9 straps the same, `g2` against `rel14`), and `make grade-drop-in-fault` shows it failing on a moved pin.
-- Not yet done: release 1.5, one `make signoff` from an empty build folder in a fresh clone that builds and signs off release 1.3's block, release 1.4 and the grade, with `--release` for release 1.4 and the grade; the grade's package, `make grade-notes` on that build, and its idle ratio on that build. The figures above come from `g3`, whose detailed route is `g2`'s.
+- Hand-off: `make grade-notes RUN=g3 BUILT=8d0967a` wrote the grade's tables (`doc/generated/grade1100`), its drop map and spare map, and "Jihlava-PSR speed grade 1100" (`doc/grade1100.rst`) holds them with what differs between the two grades for the top level.
+- Not yet done: release 1.5, one `make signoff` from an empty build folder in a fresh clone that builds and signs off release 1.3's block, release 1.4 and the grade, with `--release` for release 1.4 and the grade; and the grade's notes, package and idle ratio from that build. The figures above come from `g3`, whose detailed route is `g2`'s.
 
 ## RTL freeze
 
