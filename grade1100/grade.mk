@@ -146,8 +146,9 @@ GPERIOD_NS := 0.909
 	grade-scan-shift grade-saturation grade-fourstate grade-copy-limit grade-idle-ratio grade-drop-in \
 	grade-drop-in-fault base-inputs base-inputs-fault grade-release
 
+# The three run side by side once the block is built, as release 1.3's sign-off recipe runs its own.
 grade-signoff: grade-final
-	$(MAKE) -k grade-signoff-run grade-checks grade-idle-ratio
+	$(MAKE) -k -j3 grade-signoff-run grade-checks grade-idle-ratio
 
 grade-signoff-run: grade-final
 	signoff run signoff/jihlava_psr_1100.toml --record
@@ -264,10 +265,11 @@ base-inputs-fault:
 # 1.4's views, which only this make may build while it builds release 1.4. CI adds the grade's
 # function and the checks of its sources.
 #
-# Memory: with make -j2 signoff the two blocks' flows run side by side, but the grade's detailed route
-# waits for release 1.3's (each about 28 GB), and at most two heavy jobs run at once until the
-# Makefile's recipe starts release 1.3's and release 1.4's sign-off with its own three jobs (the idle
-# ratio about 17 GB).
+# make signoff runs without -j: the flow's own make gets several stage goals on one command line, and
+# they have no order among themselves, so a jobserver would run them side by side. The grade's
+# detailed route waits for release 1.3's (each about 28 GB) wherever one make builds both; the grade's
+# sign-off, checks and idle ratio (about 17 GB) run three at a time once its block is built, and
+# release 1.3's and release 1.4's sign-off three at a time in the Makefile's recipe after them.
 signoff: grade-signoff base-inputs base-inputs-fault grade-drop-in grade-drop-in-fault
 
 .PHONY: grade-ci grade-function
@@ -296,3 +298,10 @@ release-excerpts:
 	convert $(GREPORTS)/final_routing.webp.png -resize 1100x -colors 128 PNG8:runs/grade-1100-routed.png
 
 include grade1100/handoff.mk
+
+# RELEASE BUILD
+# Every block of a release, from an empty build folder, with the flows side by side where memory
+# allows (scripts/release_build.sh), then make signoff and the release bars of release 1.4 and the grade.
+.PHONY: release-build
+release-build:
+	scripts/release_build.sh
