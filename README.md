@@ -23,6 +23,13 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 - Release build: `make release-build` (`scripts/release_build.sh`) runs release 1.3's flow and the grade's to its global route side by side, the grade's detailed route only after release 1.3's (each about 28 GB), release 1.4's ECO beside it, then `make signoff` and the release bars of release 1.4 and the grade. It has not run yet.
 - Not yet done: release 1.5, one `make signoff` from an empty build folder in a fresh clone that builds and signs off release 1.3's block, release 1.4 and the grade, with `--release` for release 1.4 and the grade; and the grade's notes, package and idle ratio from that build. The figures above come from `g3`, whose detailed route is `g2`'s.
 
+Open for the grade, besides release 1.5's build:
+
+- The grade's sign-off margins are thin: setup +11.1 ps and hold exactly +15.0 ps at FF (the margin asked for), on `g3`, whose detailed route is `g2`'s; a fresh build routes differently (the router is not repeatable here), so each build must be judged again.
+- At the global route the flow's repair and our own timing disagree on the clock-gate enables behind `u_matcher.head_kind[0]`: the flow read +24.5 ps at its end on `g2`, our script -0.4 ps, and sign-off on the routed block agrees with our script's kind of timing (+11.0 ps, the worst path a gate's enable). The cause is not found; the ECO's setup swaps took those paths above 11 ps after routing.
+- The ECO's late-side port swaps stop at their cap of 60: on `g2` and `g3` the latest port register stayed at +44.3 ps by its late arrival at SS, which sign-off's midway count reads lower (the window's bound on `g3` is the early side, 28.9 ps).
+- The idle-ratio model and sign-off's simulator put the peak run's marks 5.4 ns and 31.7 ns apart at 0.909 ns (run `g3`), so the grade's power note takes the two windows within 50 and 60 ns where release 1.4's takes 10 and 1.
+
 ## RTL freeze
 
 The RTL was frozen at commit 99a4a5e. It has changed twice since. The first change, at commit 4b2c9b9, came from the first sign-off run: `front_slot` drove 1,841 loads and `op_depth` 458, and the setup miss and most slew misses sat behind the buffers that fed them. Each now has a register for each reading unit, and the function is unchanged (bench, coverage and mutants as below). The outline was derived from the detailed placement of that RTL: 18,738 um2 of placed cells, taps and macros at 53% utilization need 35,354 um2 of core, which at 1.5:1 and in whole rows and sites is 230.472 x 153.630 um (plan, Outline). The second change, at commits 797777a and 7701571, came from the BIST part of our own peak check: in BIST the macros' write data now hold the write value of the current March element, and the comparators' read background that of the element, so both change only between elements (power note, Static IR drop). The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on it, and releases 1.1, 1.2 and 1.3 are routed from it (run records "Release 1.1: one make signoff from an empty build folder", "Release 1.2: SRAM clock pins as sinks of the tree" and "Release 1.3: spare cells"). A later RTL change needs a reason from a report, a review or a failing test. Release 1.4 leaves `rtl/` as it was, since its change is made after tape-out: `ERROR_COUNT` stops at its top (design review, S7), and the change is the patch `eco/error_count_saturation.patch`, which `make` applies to a copy. The RTL bench (17 of 17), coverage (98.4% lines, 98.2% branches) and mutants (29 of 30, 20 of 20) pass on the patched copy (run `rel14`).
