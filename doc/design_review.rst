@@ -141,12 +141,12 @@ The plan for the speed grade 1100 was reviewed once after release 1.4, against t
      - serious
      - The gap was sized from the ECO's path (+32.5 ps). Release 1.3's block in rel14 read +34.9 ps on ``edit_valid`` to ``u_slot_control.balance[1]``; at 0.909 ns with the 450 ps input delay kept, that is about -53 ps, and setup into the SRAMs falls from 94.0 ps to about +6 ps. No lever aimed at port paths.
      - The gap lists input-port, output-port and SRAM-input paths with their budgets beside the internal loops; placement of the take and ``balance`` logic between its pin groups is a lever.
-     - The gap by path group on release 1.3's block (run record "Speed grade 1100: the gap on the 1.0 GHz block": -53.4 ps on ``edit_valid`` to ``balance[1]``, SRAM inputs +6.9 ps); placed and routed timing of the grade at SS by path group (``make grade-timing``; run record "Speed grade 1100: the first grade blocks"), and sign-off's slack on the grade: +11.1 ps on run ``g3``, no RTL change
+     - The gap by path group on release 1.3's block (run record "Speed grade 1100: the gap on the 1.0 GHz block": -53.4 ps on ``edit_valid`` to ``balance[1]``, SRAM inputs +6.9 ps); placed and routed timing of the grade at SS by path group (``make grade-timing``; run record "Speed grade 1100: the first grade blocks"), and sign-off's slack on the grade: +11.1 ps on run ``g3`` and +12.9 ps on ``g4``, a fresh build, with no RTL change
    * - G2
      - serious
      - Sign-off's port-register window is 5% of the period, 45.45 ps; the plan said 45.5, and rel14 reads 45.66 ps on ``idx0_wdata[33]`` (early side), with no clock cell left to slow and the swaps only making clock cells faster.
      - The window is 45.45 ps; the tree step aims at 35 ps and needs a way to slow an early leaf.
-     - Sign-off's clocks check on the grade at every corner, and our clock-tree check at 45.45 ps (``make grade-clock-tree``): 28.9, 22.0 and 19.2 ps at SS, TT and FF on run ``g3`` (43.16 ps on ``g2``, before the ECO slowed shared clock cells)
+     - Sign-off's clocks check on the grade at every corner, and our clock-tree check at 45.45 ps (``make grade-clock-tree``): 28.9, 22.0 and 19.2 ps at SS, TT and FF on run ``g3``, 28.3, 21.8 and 19.1 ps on ``g4`` (43.16 ps on ``g2``, before the ECO slowed shared clock cells)
    * - G3
      - serious
      - Retiming the parser loop at ``PARSER_LANES = 1`` makes a length-delimited field three cycles: 384 of the 400 cycles for 128 fields, against 345 measured; the locked bench would fail the interval.
@@ -156,7 +156,7 @@ The plan for the speed grade 1100 was reviewed once after release 1.4, against t
      - serious
      - The fallback for hold was post-route buffers with changed-net routing, proven only on 23 pre-placed spares and 61 nets; whole-block reroutes after added cells stopped with DRT-1231 on four passes, and eco10 ended at -4.6 ps. The release sits at exactly +15.0 ps, and more SLVT and a new tree take hold slack away.
      - Hold is repaired before detailed routing with the kit's hold buffers and the data inputs' extra margin; after routing, swaps; added cells only as the last resort.
-     - Sign-off's slack check on the grade, hold at FF in func, shift and mbist: +15.0 ps on run ``g3`` by threshold swaps alone, no cell added after routing
+     - Sign-off's slack check on the grade, hold at FF in func, shift and mbist: +15.0 ps on runs ``g3`` and ``g4`` by threshold swaps alone, no cell added after routing
    * - G5
      - serious
      - The levers sat in files that also build release 1.3's block (``rtl/``, ``design.json``, constraints, flow settings and scripts). A change there changes the 1.0 GHz base, and ``frozen`` and the mask-layer check compare against the same rebuilt base, so they would not see it. Period-derived constraints (crossing bounds 1,000 ps, scan port budget 200 ps) would also stay at 1.0 GHz values in the grade.

@@ -1,11 +1,12 @@
 Speed grade 1100: the first grade blocks
 ========================================
 
-Three runs took the speed grade 1100 from the gap on release 1.3's block (run record "Speed grade 1100:
+Four runs took the speed grade 1100 from the gap on release 1.3's block (run record "Speed grade 1100:
 the gap on the 1.0 GHz block") to a routed block at SIGNOFF PASS under the grade's configuration
 (``signoff/jihlava_psr_1100.toml``, which includes the grade's locked limits). Each ran ``make
 grade-final THREADS=8`` (detailed route on 14 threads) in an empty build folder or, for ``g3``, on a
-copy of ``g2``'s, and each lever was judged at the tree step and the global route from the failing
+copy of ``g2``'s, and ``g4`` built the committed grade again from an empty build folder in a fresh
+clone; and each lever was judged at the tree step and the global route from the failing
 endpoints by group (``scripts/timing_groups.tcl``, SS, the flow's estimates with clock wires on M5 as
 the tree step sets them) and the flow's own repair reports. Release 1.3's block was not built in these
 runs; the drop-in comparison used run ``rel14``'s views of release 1.4.
@@ -130,6 +131,30 @@ the idle-ratio model): 0.340 mW idle against 20.722 mW at full load, 1.6% (limit
 read 1.7% and left the marks apart (2,928.4 ns of traffic against sign-off's 2,896.5 and the model's
 2,864.8 at 0.909 ns), so the period is not the cause; the grade's notes take the two windows within
 50 ns of start and 60 ns of length (``scripts/power_notes.py --window-tolerance``) and name both.
+
+g4: the committed grade from an empty build folder (commit a813795)
+-------------------------------------------------------------------
+
+A fresh clone of commit a813795 with an empty build folder ran ``make grade-final THREADS=8`` and then
+``make -j3 grade-signoff THREADS=8`` (the grade's sign-off with ``--record``, every one of the grade's
+own checks, and the idle ratio), from 03:21 to 04:52 UTC: the flow to GDS took 50 min, the detailed
+route 18 min 42 s (14,704 violations after the first pass, 0 at the end, 28.2 GB). The tree step and
+the global route read as ``g2``'s, the same figures to the picosecond; the detailed route differed. The
+ECO stage: extracted setup -3.9 ps; 60 late-side and three shared early-side clock swaps (earliest port
+register from -42.8 to -28.3 ps); two SRAM clock buffers to SLVT for hold (``u_mem05`` and ``u_mem04``),
+worst hold 15.0 ps.
+
+- Sign-off, ``--record``: **SIGNOFF PASS, 28 checks**; ``--release``: **SIGNOFF PASS, 29 checks**.
+- Setup +12.9 ps in func and mbist at SS; hold +15.0 ps at FF in every mode; port window 28.3 ps at SS;
+  register clock-pin slew 34.5 ps at TT; drop 1.67% VDD and 2.13% VSS; 85.2 mW at peak.
+- Our own checks, every one passed: floorplan (53.1% and 53.44%, 32 chains of 354 to 355 flops), cell
+  mix (6.5% SLVT), spares and their two bad inputs, clock tree at SS, TT and FF (port registers within
+  28.3, 21.8 and 19.1 ps; SRAM clock-pin slew 20.5 to 43.9 ps at TT), views and their read-back, grid
+  tracks, peak power (traffic the larger part), scan shift, saturation on the grade's RTL and both
+  netlists, four-state, copy limit, base inputs and their three bad inputs, and the idle ratio at
+  0.909 ns, 1.6% (0.340 mW against 20.726 mW).
+- Not run on ``g4``: the drop-in check, which needs release 1.4's views of the same build, and the
+  grade's notes and package, which come from ``g3``.
 
 Not run here: release 1.3's block and release 1.4 from the same commit, ``make signoff`` as one build,
 the grade's package. Those belong to release 1.5's build.

@@ -726,3 +726,12 @@ Every figure comes from the run named in its row, and the last column names the 
      - routing, DRC and LVS pass; port window 28.9 ps at SS
      - 9,832
      - Speed grade 1100: the first grade blocks
+   * - g4: commit a813795 in a fresh clone from an empty build folder, make grade-final then make -j3 grade-signoff (SIGNOFF PASS, and 29 checks under the release bars)
+     - GDS, sign-off, the grade's own checks and idle ratio
+     - +12.9 (sign-off, func and mbist)
+     - 0
+     - +15.0 (sign-off, FF, every mode)
+     - 0 (global route)
+     - routing, DRC and LVS pass; detailed route 0 violations (14,704 after the first pass, 18 min 42 s); port window 28.3 ps at SS
+     - 9,832
+     - Speed grade 1100: the first grade blocks

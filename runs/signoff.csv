@@ -39,14 +39,14 @@ jihlava_psr_1100,core_area_um2,35407.4
 jihlava_psr_1100,die_area_um2,36241.7
 jihlava_psr_1100,excepted_endpoints,621
 jihlava_psr_1100,exceptions,18
-jihlava_psr_1100,hold_slack_ns,0.015002
+jihlava_psr_1100,hold_slack_ns,0.015003
 jihlava_psr_1100,max_delays_ns,10.909
 jihlava_psr_1100,period_ns,0.909
-jihlava_psr_1100,power_mw,85.2003
-jihlava_psr_1100,setup_slack_ns,0.011083
+jihlava_psr_1100,power_mw,85.2033
+jihlava_psr_1100,setup_slack_ns,0.012944
 jihlava_psr_1100,synth_cells,52006
 jihlava_psr_1100,timed_endpoints,76898
-jihlava_psr_1100,wire_length_um,500482
+jihlava_psr_1100,wire_length_um,500403
 jihlava_psr_eco,bench_bist_end_ns,12724
 jihlava_psr_eco,bench_bist_start_ns,10189
 jihlava_psr_eco,bench_idle_end_ns,11144

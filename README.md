@@ -15,19 +15,19 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 
 `jihlava_psr_1100` is the same engine signed off at 1.1 GHz (0.909 ns) at SS, with hold at FF, for a faster derivative of the chip. It drops into the 1.0 GHz block's slot: same outline, pins, bump map and strap plan. It has release 1.4's function, is a tape-out of its own with spare cells of its own, and is judged by `signoff/jihlava_psr_1100.toml`, which includes the grade's locked limits (`signoff/jihlava_psr_1100.limits.toml`). Its plan is the plan's section "Speed grade 1100", its review rows are G1 to G5 of the design review, and its notes for the top level are "Jihlava-PSR speed grade 1100".
 
-**Run `g3` (commit 8d0967a): SIGNOFF PASS, 28 checks, and under the release bars (`--release`, the record check among them) SIGNOFF PASS, 29 checks** (run record "Speed grade 1100: the first grade blocks"). Setup +11.1 ps in func and mbist at SS; hold +15.0 ps at FF in func, shift and mbist; port registers within 28.9 ps of the mean arrival at SS (limit 45.45); register clock-pin slew 34.5 ps at TT (limit 60); static drop 1.68% VDD and 2.13% VSS at peak (limit 2.4); 85.2 mW at peak (78.30 mW at 1.0 GHz); 345 cycles a message; idle ratio 1.6% at 0.909 ns (limit 15%); 6.6% SLVT, leakage at SS 851 uW against 820 uW for release 1.4's block (our spare check's report, `g3` and `rel14`); 47,935 cells by sign-off's count (buffers and ties aside) and 64,791 placed standard cells, 900 of them spares; utilization 53.1% at detailed placement without the spares and 53.44% with them (1.0 GHz: 53.0% and 53.33%). The gap that it closed: release 1.3's block timed at 0.909 ns had 239 failing endpoints, worst -53.4 ps on `edit_valid` to `u_slot_control.balance[1]` (run record "Speed grade 1100: the gap on the 1.0 GHz block").
+**Run `g4` (commit a813795, a fresh clone with an empty build folder, `make grade-final` then `make -j3 grade-signoff`): SIGNOFF PASS, 28 checks, and under the release bars (`--release`, the record check among them) SIGNOFF PASS, 29 checks**, with every one of the grade's own checks passing (run record "Speed grade 1100: the first grade blocks"). Setup +12.9 ps in func and mbist at SS; hold +15.0 ps at FF in func, shift and mbist; port registers within 28.3 ps of the mean arrival at SS (limit 45.45); register clock-pin slew 34.5 ps at TT (limit 60); static drop 1.67% VDD and 2.13% VSS at peak (limit 2.4); 85.2 mW at peak (78.30 mW at 1.0 GHz); 345 cycles a message; idle ratio 1.6% at 0.909 ns (limit 15%); 6.5% SLVT, leakage at SS 851 uW against 820 uW for release 1.4's block (our spare check's report, `g4` and `rel14`); 47,935 cells by sign-off's count (buffers and ties aside) and 64,791 placed standard cells, 900 of them spares; utilization 53.1% at detailed placement without the spares and 53.44% with them (1.0 GHz: 53.0% and 53.33%). Run `g3` before it (commit 8d0967a, `g2`'s detailed route with the ECO's last two steps) gave the same verdicts with setup +11.1 ps. The gap that they closed: release 1.3's block timed at 0.909 ns had 239 failing endpoints, worst -53.4 ps on `edit_valid` to `u_slot_control.balance[1]` (run record "Speed grade 1100: the gap on the 1.0 GHz block").
 
 - Kept apart (G5): the grade's design file, SDC, flow settings, hooks and RTL patches are in `grade1100/`; `scripts/grade_sources.sh` lays them out in `build/grade1100/src` over release 1.3's, and the grade builds in `build/grade1100` with its own stamps (`grade1100/grade.mk`, included by the Makefile). Every input that builds release 1.3's block, and so release 1.4, stays as at commit 1846525: `make base-inputs` holds them to committed digests, and `make base-inputs-fault` shows it failing three ways. Both run in `make signoff` and in CI.
 - Drop-in: `make grade-drop-in` compares the grade's abstract with the 1.0 GHz block's, pin for pin and strap for strap (821 pins and 76 M8 and M9 straps the same, `g2` against `rel14`), and `make grade-drop-in-fault` shows it failing on a moved pin.
-- Hand-off: `make grade-notes RUN=g3 BUILT=8d0967a` wrote the grade's tables (`doc/generated/grade1100`), its drop map and spare map, and "Jihlava-PSR speed grade 1100" (`doc/grade1100.rst`) holds them with what differs between the two grades for the top level.
+- Hand-off: `make grade-notes RUN=g3 BUILT=8d0967a` wrote the grade's tables (`doc/generated/grade1100`), its drop map and spare map, and "Jihlava-PSR speed grade 1100" (`doc/grade1100.rst`) holds them with what differs between the two grades for the top level. A trial package of `g3`'s views and these notes (`make grade-package RUN=g3 BUILT=8d0967a` at commit a813795, 38 files) passed `make grade-check-package`, and `make grade-package-fault` caught its moved pin; its manifest is not kept, since a release's package comes from the release's build.
 - Release build: `make release-build` (`scripts/release_build.sh`) runs release 1.3's flow and the grade's to its global route side by side, the grade's detailed route only after release 1.3's (each about 28 GB), release 1.4's ECO beside it, then `make signoff` and the release bars of release 1.4 and the grade. It has not run yet.
-- Not yet done: release 1.5, one `make signoff` from an empty build folder in a fresh clone that builds and signs off release 1.3's block, release 1.4 and the grade, with `--release` for release 1.4 and the grade; and the grade's notes, package and idle ratio from that build. The figures above come from `g3`, whose detailed route is `g2`'s.
+- Not yet done: release 1.5, one `make signoff` from an empty build folder in a fresh clone that builds and signs off release 1.3's block, release 1.4 and the grade, with `--release` for release 1.4 and the grade; and the grade's notes, package and idle ratio from that build. The figures above come from `g4`; the notes and the trial package from `g3`.
 
 Open for the grade, besides release 1.5's build:
 
-- The grade's sign-off margins are thin: setup +11.1 ps and hold exactly +15.0 ps at FF (the margin asked for), on `g3`, whose detailed route is `g2`'s; a fresh build routes differently (the router is not repeatable here), so each build must be judged again.
+- The grade's sign-off margins are thin: setup +11.1 ps on `g3` and +12.9 ps on `g4`, and hold exactly +15.0 ps at FF (the margin asked for) on both; each detailed route differs (the router is not repeatable here), so each build must be judged again.
 - At the global route the flow's repair and our own timing disagree on the clock-gate enables behind `u_matcher.head_kind[0]`: the flow read +24.5 ps at its end on `g2`, our script -0.4 ps, and sign-off on the routed block agrees with our script's kind of timing (+11.0 ps, the worst path a gate's enable). The cause is not found; the ECO's setup swaps took those paths above 11 ps after routing.
-- The ECO's late-side port swaps stop at their cap of 60: on `g2` and `g3` the latest port register stayed at +44.3 ps by its late arrival at SS, which sign-off's midway count reads lower (the window's bound on `g3` is the early side, 28.9 ps).
+- The ECO's late-side port swaps stop at their cap of 60: on `g2`, `g3` and `g4` the latest port register stayed near +44.4 ps by its late arrival at SS, which sign-off's midway count reads lower (the window's bound on `g3` and `g4` is the early side, 28.9 and 28.3 ps).
 - The idle-ratio model and sign-off's simulator put the peak run's marks 5.4 ns and 31.7 ns apart at 0.909 ns (run `g3`), so the grade's power note takes the two windows within 50 and 60 ns where release 1.4's takes 10 and 1.
 
 ## RTL freeze
