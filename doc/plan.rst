@@ -661,7 +661,7 @@ With both, the second grade run (``g2``) estimated the farthest port leaf at 32.
 - shared clock cells within three levels of the earliest port register go from LVT or SLVT to RVT, nearest the register first, where the earliest port register moves later and the latest stays within the port target or where it was (``grade1100/flow/eco_clock.tcl``). Three swaps took the earliest from -43.2 to -28.9 ps on the ECO's estimate;
 - the hold step takes an SRAM's ``clk`` pin as a capture clock pin, so that an SRAM input that no data swap mends gets the SRAM's clock buffer in SLVT (``grade1100/flow/eco_hold.tcl``). The one swap took ``u_mem05``'s address from 14.2 to 18.1 ps and the worst hold to 15.0 ps.
 
-The routed block of ``g3`` passed sign-off (run record "Speed grade 1100: the first grade blocks"): setup +11.1 ps, hold +15.0 ps at FF in every mode, the port window 28.9 ps at SS. How each lever of the list stands there:
+The routed block of ``g3`` passed sign-off (run record "Speed grade 1100: the first grade blocks"): setup +11.1 ps, hold +15.0 ps at FF in every mode, the port window 28.9 ps at SS. A fresh build of the committed grade (``g4``, commit a813795, empty build folder) passed too, under the release bars as well: setup +12.9 ps, hold +15.0 ps, the port window 28.3 ps, and every one of the grade's own checks. How each lever of the list stands there:
 
 - the grade's own flow did the most: the paths that failed by up to 53.4 ps on release 1.3's block were repaired at the grade's period, with 6.6% SLVT (lever 3 within it);
 - placement (lever 2) was not changed: the input-port paths kept +22.6 ps at the global route and +32.2 ps on ``g2``'s routed block (``m_axis_tready`` to the output stream's ``tkeep`` registers), ``edit_valid`` to ``balance`` was no longer among the worst, and no group of registers beside an SRAM failed;
