@@ -20,7 +20,7 @@ Jihlava-PSR is the Protocol Buffers patch serializer of the RPC offload chip, on
 - Kept apart (G5): the grade's design file, SDC, flow settings, hooks and RTL patches are in `grade1100/`; `scripts/grade_sources.sh` lays them out in `build/grade1100/src` over release 1.3's, and the grade builds in `build/grade1100` with its own stamps (`grade1100/grade.mk`, included by the Makefile). Every input that builds release 1.3's block, and so release 1.4, stays as at commit 1846525: `make base-inputs` holds them to committed digests, and `make base-inputs-fault` shows it failing three ways. Both run in `make signoff` and in CI.
 - Drop-in: `make grade-drop-in` compares the grade's abstract with the 1.0 GHz block's, pin for pin and strap for strap (821 pins and 76 M8 and M9 straps the same, `g2` against `rel14`), and `make grade-drop-in-fault` shows it failing on a moved pin.
 - Hand-off: `make grade-notes RUN=g3 BUILT=8d0967a` wrote the grade's tables (`doc/generated/grade1100`), its drop map and spare map, and "Jihlava-PSR speed grade 1100" (`doc/grade1100.rst`) holds them with what differs between the two grades for the top level. A trial package of `g3`'s views and these notes (`make grade-package RUN=g3 BUILT=8d0967a` at commit a813795, 38 files) passed `make grade-check-package`, and `make grade-package-fault` caught its moved pin; its manifest is not kept, since a release's package comes from the release's build.
-- Release build: `make release-build` (`scripts/release_build.sh`) runs release 1.3's flow and the grade's to its global route side by side, the grade's detailed route only after release 1.3's (each about 28 GB), release 1.4's ECO beside it, then `make signoff` and the release bars of release 1.4 and the grade. It has not run yet.
+- Release build: `make release-build` (`scripts/release_build.sh`) runs release 1.3's flow and the grade's to its global route side by side, the grade's detailed route only after release 1.3's (each about 28 GB), release 1.4's ECO beside it, then `make signoff` and the release bars of release 1.4 and the grade. It has not run to its end: a trial from an empty build folder at commit 0404906 (run `rb`) had the grade at its global route after 19 min and release 1.3's detailed route done after 36 min, and then started the grade's detailed route (22.9 GB, beside release 1.3's final report at 1 GB); it was stopped there, 45 min in.
 - Not yet done: release 1.5, one `make signoff` from an empty build folder in a fresh clone that builds and signs off release 1.3's block, release 1.4 and the grade, with `--release` for release 1.4 and the grade; and the grade's notes, package and idle ratio from that build. The figures above come from `g4`; the notes and the trial package from `g3`.
 
 Open for the grade, besides release 1.5's build:
